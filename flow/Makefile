@@ -7,6 +7,15 @@ SHELL      := /bin/bash
 
 FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT_DIR   := $(abspath $(FLOW_DIR)/..)
+
+# Every tracked file gets back the date at which its content first appeared
+# in this build tree before any rule is read. A fresh checkout then restarts
+# only the stages whose inputs changed.
+RESTAMP    := $(shell python3 $(FLOW_DIR)/restamp.py)
+ifneq ($(.SHELLSTATUS),0)
+$(error flow/restamp.py failed, so file dates cannot be trusted)
+endif
+
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 
