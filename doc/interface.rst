@@ -333,7 +333,7 @@ port                dir    width  function
 ``grt_out``         in     3      first rename slot of the run
 ``grt_fin``         in     1      the grant takes the head block to its end
 ``grt_flush``       in     1      free every row and drop the input lanes
-``hd_seq``          in     10     the scheduler's head sequence number
+``hd_seq``          in     10     head sequence number, for the push window
 ``cfg_enable``      in     1      cluster enable
 ``blk_valid``       out    1      push of a complete block
 ``blk_seq``         out    10     its sequence number
@@ -376,14 +376,43 @@ s is n-1.
 --------------
 
 A block is pushed once it is complete, after every older block of the
-partition, and only while ``(blk_seq - hd_seq) mod 1024`` is below 32. One
-block is pushed a cycle at most, from a register. A push "in cycle p" means
-``blk_valid`` high in cycle p. A block whose ``eob`` is at the decode pins in
-cycle d is pushed in cycle d+3 at the earliest. The spine registers the push
-at the end of that cycle, writes it into the order table at the end of cycle
-d+4, and takes the block in cycle d+6 at the earliest. The order
-table ignores every push in cycles f+1 and f+2 of a flush, and the partition
-pushes nothing in cycle f+3.
+partition, and only inside the push window. One block is pushed a cycle at
+most, from a register. A push "in cycle p" means ``blk_valid`` high in cycle
+p. A block whose ``eob`` is at the decode pins in cycle d is pushed in cycle
+d+3 at the earliest. The spine registers the push at the end of that cycle,
+writes it into the order table at the end of cycle d+4, and takes the block
+in cycle d+6 at the earliest.
+
+``hd_seq`` in cycle n equals the scheduler's head in cycle n, so it is 0
+after a core reset and ``flush_seq + 1`` from cycle f+2 of an applied flush.
+The partition uses it for the push window alone: a block is pushed in cycle p
+only if ``(blk_seq - hd_seq) mod 1024`` is below 32 with ``hd_seq`` as it
+stands in cycle p-1, when the push register is loaded. A block outside the
+window waits, and the younger blocks of its partition wait behind it.
+
+The pushes around a flush at the pins in cycle f that the unit applies
+(section 5) are handled as the table gives. A second flush that is applied
+is handled in the same way, counted from its own cycle.
+
+=========  =================================================================
+push       outcome
+=========  =================================================================
+f          dropped, because the order table would write it at the end of
+           cycle f+1, the edge at which the flush clears every entry, and
+           the clear wins
+f+1, f+2   ignored by the order table
+f+3        none is made, because ``grt_flush`` in cycle f+2 holds the push
+           register
+=========  =================================================================
+
+A block pushed in cycles f to f+2 is younger than the flush point, because
+none of its micro-ops can have been taken. The partition is not told that
+its push was dropped. The block's row stays held until cycle f+2, when
+``grt_flush`` frees it with every other row of the partition and one credit
+is owed for it (section 8.1). That credit is returned on ``dec_credit`` in
+the order owed (section 3.2), and no other credit is returned for the
+block. No micro-op of a dropped block is presented, and its sequence number
+is next delivered from the block that the clusters send after the flush.
 
 8.4 Reset
 ---------

@@ -226,8 +226,10 @@ The slots held off the port are those of the takes in cycles f-2, f-1 and f,
 up to 24 micro-ops, and each one returns its rename credit in the cycle after
 it is squashed. Micro-ops at the decode pins in cycles f and f+1 are dropped.
 From cycle f+2 all micro-ops are kept, and the first new block carries
-``flush_seq + 1``. The order table ignores pushes in cycles f+1 and f+2, and
-the partitions push nothing in f+2.
+``flush_seq + 1``. A push in cycle f is dropped, because the flush clears the
+order table at the edge that would write it. The table ignores pushes in
+cycles f+1 and f+2, and the partitions push nothing in f+3 (*Micro-op merge
+unit: interface*, section 8.3).
 
 4.2 No age compare in the merge
 -------------------------------

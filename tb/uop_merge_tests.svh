@@ -250,6 +250,112 @@
   // ==========================================================================
   // Flush timing against takes, pushes and a second flush
   // ==========================================================================
+
+  // Two partitions push a block in the cycle of the flush. The table's clear
+  // at the end of f+1 must win over both writes.
+  task automatic push_at_flush();
+    int        first;
+    int        second;
+    int        fresh;
+    int        point_seq;
+    int        lost_seq;
+    int        queued;
+    int        done_before;
+    int        early_pulses [2];
+    int        late_pulses  [2];
+    int        cluster_of   [2];
+    longint    eob;
+    longint    f;
+    longint    resumed;
+    bit [13:0] resumed_tag;
+    bit [63:0] resumed_uop;
+    bit [63:0] restart_uop;
+    bit [63:0] lost_uop [$];
+
+    first  = rnd(8);
+    second = (first + 1 + rnd(7)) % 8;
+    fresh  = (second + 1 + rnd(7)) % 8;
+    if (fresh == first)
+      fresh = (fresh + 1) % 8 == second ? (fresh + 2) % 8 : (fresh + 1) % 8;
+    cluster_of = '{first, second};
+    wrong_path = 0;
+
+    // reference block, which also gives the flush point
+    point_seq = reserve_seq(first);
+    eob = post_block(cycle + 2, first, point_seq, 4);
+    wait_quiet(300, "reference block");
+    if (model.done_seq.size() == 0 || model.done_seq[$] != point_seq || model.done_first[$] != eob + 9)
+      error($sformatf("reference block %0d of cluster %0d not presented in cycle %0d, so its push is not known to fall in eob + 3",
+                      point_seq, first, eob + 9));
+
+    // both pushes in cycle f, each of them dropped
+    lost_seq = reserve_seq(first);
+    queued = od_uops.size();
+    eob = post_block(cycle + 2, first, lost_seq, 3);
+    void'(post_block(cycle + 2, second, reserve_seq(second), 3));
+    for (int k = queued; k < od_uops.size(); k++)
+      for (int l = 0; l < 2; l++)
+        if (od_valid[k][l])
+          lost_uop.push_back(od_uops[k][64*l +: 64]);
+    f = eob + 3;
+    post_flush(f, FL_EXPLICIT, point_seq, 3, 0);
+
+    // flush_seq + 1 from another cluster in f+2, then both partitions again
+    void'(post_block(f + 2, fresh, lost_seq, 2));
+    restart_uop = od_uops[$][63:0];
+    void'(post_block(f + 10, first, (lost_seq + 1) & 1023, 1));
+    void'(post_block(f + 10, second, (lost_seq + 2) & 1023, 5));
+    done_before = model.done_seq.size();
+
+    early_pulses = '{0, 0};
+    late_pulses  = '{0, 0};
+    resumed      = -1;
+    while (cycle < f + 60) begin
+      @(negedge clk);
+      for (int p = 0; p < 2; p++)
+        if (dec_credit[cluster_of[p]] === 1'b1) begin
+          if (cycle >= f && cycle <= f + 2)
+            early_pulses[p]++;
+          else if (cycle > f + 2 && cycle < f + 10)
+            late_pulses[p]++;
+        end
+      if (resumed < 0 && cycle > f && ren_valid[0] === 1'b1) begin
+        resumed     = cycle;
+        resumed_tag = ren_tag[13:0];
+        resumed_uop = ren_uop[63:0];
+      end
+      for (int s = 0; s < 8; s++)
+        if (ren_valid[s] === 1'b1)
+          foreach (lost_uop[k])
+            if (ren_uop[64*s +: 64] == lost_uop[k])
+              error($sformatf("micro-op %h of a block pushed in flush cycle %0d presented in slot %0d",
+                              lost_uop[k], f, s));
+    end
+    if (!fr_applied || fr_done_cyc != f)
+      error($sformatf("bench: flush in push cycle %0d was not applied", f));
+    next_seq = (lost_seq + 3) & 1023;
+
+    // the restart block, sent in f+2, is presented as from an idle unit
+    if (resumed != f + 11 || resumed_tag != decode_cluster::tag(lost_seq, 0, 0) || resumed_uop != restart_uop)
+      error($sformatf("first presentation after flush cycle %0d: cycle %0d, tag %h, micro-op %h; expected cycle %0d, slot 0 of block %0d from cluster %0d",
+                      f, resumed, resumed_tag, resumed_uop, f + 11, lost_seq, fresh));
+
+    // one credit each, owed when the rows are freed in f+2
+    for (int p = 0; p < 2; p++)
+      if (early_pulses[p] != 0 || late_pulses[p] != 1)
+        error($sformatf("dec%0d_credit: %0d pulses in cycles f to f+2 and %0d in f+3 to f+9 of flush cycle %0d, expected 0 and 1",
+                        cluster_of[p], early_pulses[p], late_pulses[p], f));
+
+    wait_quiet(400, $sformatf("flush in push cycle %0d", f));
+    if (model.done_seq.size() != done_before + 3 || model.done_seq[done_before] != lost_seq ||
+        model.done_seq[done_before + 1] != ((lost_seq + 1) & 1023) ||
+        model.done_seq[done_before + 2] != ((lost_seq + 2) & 1023))
+      error($sformatf("blocks %0d to %0d after the flush in push cycle %0d were not delivered once each, in order",
+                      lost_seq, (lost_seq + 2) & 1023, f));
+    check_clusters_full($sformatf("flush in push cycle %0d", f));
+    wrong_path = 1;
+  endtask
+
   task automatic younger_push(int j);
     int     a;
     int     b;
@@ -353,6 +459,10 @@
     rename.turnaround = 1;
     for (int c = 0; c < 8; c++)
       clusters[c].gap_percent = 0;
+
+    // flush in the cycle of a push
+    for (int k = 0; k < 3; k++)
+      push_at_flush();
 
     // flush against the push of a younger block
     for (int j = -1; j <= 9; j++)
