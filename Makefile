@@ -45,7 +45,7 @@ signoff: levels
 
 levels:
 	$(MAKE) -C flow uop_queue-views uop_queue-scan-check uop_queue-clock-check
-	$(MAKE) -C flow uop_merge-final uop_merge-tap-check
+	$(MAKE) -C flow uop_merge-eco uop_merge-tap-check uop_merge-scan-check
 
 checks:
 	$(MAKE) -k -C checks all

@@ -41,9 +41,9 @@ SDC_shift    ?= constraints/uop_merge.shift.sdc
 RTL_DIR      ?= rtl
 
 .PHONY: all flat-timing clock-tree cell-share ir-sum latency four-state boundary-table \
-        top-parasitics faults clean
+        partition-wells top-parasitics faults clean
 
-all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table
+all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table partition-wells
 
 # ----------------------------------------------------------------------------
 # Flat timing, both modes at SS and FF, one session each
@@ -51,15 +51,16 @@ all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table
 
 # sta reads both netlists, links the top and gives each partition copy the
 # partition's SPEF under its instance path.
+# The functional constraints hold scan_en low only under SIGNOFF_MODE.
 flat_inputs = TOP_NETLIST=$(call root_path,$(TOP_NETLIST)) PART_NETLIST=$(call root_path,$(PART_NETLIST)) \
               TOP_SPEF=$(call root_path,$(TOP_SPEF_$(1))) PART_SPEF=$(call root_path,$(PART_SPEF_$(1))) \
-              CHECK_CORNER=$(1)
+              CHECK_CORNER=$(1) SIGNOFF_MODE=func
 
 flat-timing: flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
 
 flat-timing-%:
 	mkdir -p $(OUT)/flat_timing
-	$(call flat_inputs,$(word 2,$(subst -, ,$*))) \
+	$(call flat_inputs,$(word 2,$(subst -, ,$*))) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) \
 	    CHECK_SDC=$(call root_path,$(SDC_$(word 1,$(subst -, ,$*)))) CHECK_REPORT=$(OUT)/flat_timing/$*.rpt \
 	    sta -no_splash -exit $(CHECKS_DIR)/flat_timing.tcl 2>&1 | tee $(OUT)/flat_timing/$*.log
 
@@ -91,6 +92,17 @@ ir-sum:
 	mkdir -p $(OUT)/ir_sum
 	python3 $(CHECKS_DIR)/ir_sum.py --top $(call root_path,$(TOP_IR)) --partition $(call root_path,$(PART_IR)) \
 	    2>&1 | tee $(OUT)/ir_sum/ir_sum.log
+
+# ----------------------------------------------------------------------------
+# Well taps inside the partition copies
+# ----------------------------------------------------------------------------
+# Stands in for the top's lvs wells item, which reports the partitions' own
+# rows as untapped.
+
+partition-wells:
+	mkdir -p $(OUT)/partition_wells
+	python3 $(CHECKS_DIR)/partition_wells.py --top $(call root_path,$(TOP_SIGNOFF)) \
+	    --partition $(call root_path,$(PART_SIGNOFF)) 2>&1 | tee $(OUT)/partition_wells/partition_wells.log
 
 # ----------------------------------------------------------------------------
 # Queue read to rename port, and the four-state run after reset
@@ -155,7 +167,7 @@ expect_fail = if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/Makefile $(1); th
               fi
 
 FAULTS := fault-missing-input fault-flat-timing fault-clock-tree fault-cell-share fault-ir-sum \
-          fault-latency fault-four-state fault-boundary-table
+          fault-latency fault-four-state fault-boundary-table fault-partition-wells
 
 .PHONY: $(FAULTS)
 
@@ -216,6 +228,20 @@ fault-boundary-table:
 	grep -q "^set_clock_uncertainty -hold 300" $(FAULT)/hold_uncertainty.sdc
 	$(call expect_fail,boundary-table SDC_func=$(FAULT)/hold_uncertainty.sdc TAPS_DIR=$(TAPS_DIR) OUT=$(FAULT)/out)
 
+# One untapped well more at the top than the partition copies hold
+fault-partition-wells:
+	rm -rf $(FAULT)/wells_top
+	mkdir -p $(FAULT)/wells_top
+	ln -s $(call root_path,$(TOP_SIGNOFF))/layout $(FAULT)/wells_top/layout
+	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	    item = [i for i in report["checks"]["lvs"]["items"] if i["name"] == "wells"][0]; \
+	    count = int(re.match(r"(\d+)", item["text"]).group(1)) if item["status"] != "pass" else 0; \
+	    item.update(status="fail", text=re.sub(r"^\d+ n-wells", f"{count + 1} n-wells", item["text"]) \
+	        if count else "1 n-wells reach no tap (fill every row): 1.0,1.0 um"); \
+	    json.dump(report, open(sys.argv[2], "w"))' \
+	    $(call root_path,$(TOP_SIGNOFF))/report.json $(FAULT)/wells_top/report.json
+	$(call expect_fail,partition-wells TOP_SIGNOFF=$(FAULT)/wells_top OUT=$(FAULT)/out)
+
 clean:
 	rm -rf $(OUT)/flat_timing $(OUT)/clock_tree $(OUT)/cell_share $(OUT)/ir_sum $(OUT)/latency \
-	       $(OUT)/four_state $(OUT)/boundary_table $(OUT)/top_parasitics $(FAULT)
+	       $(OUT)/four_state $(OUT)/boundary_table $(OUT)/partition_wells $(OUT)/top_parasitics $(FAULT)

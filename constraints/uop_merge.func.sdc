@@ -27,9 +27,17 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode holds scan enable low, so scan muxes pass functional data
-# and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# Sign-off holds scan enable low, so scan muxes pass functional data and the
+# clock gates follow their enables. The flow leaves it free, so that repair
+# also buffers the enable's fan-out and fixes the hold of the shift paths.
+# Its setup is not repaired there: it is constant in this mode and has the
+# 10 ns shift period otherwise, and at 933 MHz its tree across the die would
+# take every setup repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Port environment

@@ -444,7 +444,7 @@ the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch), together
 
 The spine is therefore 50 um high. With channels of 10 um between the
 partitions of a row and 5 um margins, the die is 4 x 104 + 3 x 10 + 2 x 5 =
-456 um wide and 2 x 75 + 50 + 2 x 5 = 210 um high. The spine's 10,000 cells
+456 um wide and 2 x 69.12 + 50 + 2 x 5 = 198.24 um high. The spine's 10,000 cells
 (about 1,300 um2) take about 6% of its area, and its size is set by wiring.
 
 6.4 Layers
@@ -454,6 +454,23 @@ Partitions route signals on M1 to M6, with a power grid on M5 and M6 and
 power pins on the M6 straps. The top routes signals on M1 to M7. M8 and M9
 carry power over the whole die and reach the partitions' M6 pins and the
 spine's straps through via stacks.
+
+6.5 RTL freeze
+--------------
+
+The RTL of both levels is frozen at commit 049d032, the last change to
+``rtl/`` and ``models/``. The first full pass of both levels to GDS and
+sign-off ran on it. The outlines fixed at freeze are listed below.
+
+=========  =====================  ================================================
+level      outline                derivation
+=========  =====================  ================================================
+partition  104 x 69.12 um         3,811 um2 of cells and banks at 56%, section 6.1
+top (die)  456 x 198.24 um        4 x 104 + 3 x 10 + 2 x 5 by 2 x 69.12 + 50 + 2 x 5
+=========  =====================  ================================================
+
+From freeze on, a change to the RTL needs a reason from a report, a review
+or a failing test, and the run record that gives the reason names it.
 
 7. Clock distribution
 =====================
@@ -594,6 +611,24 @@ feed points along the straps under its 16 um pad. A single point a bump gives
 2.7% at 1.6 W/mm2 on this kit, above the top's share, because it draws a
 pad's current through one via stack (*Micro-op merge unit: design review*,
 DR-11).
+
+The top's grid is listed below. Beside straps of 1 um and more, the deck
+asks for 1 um of spacing on M8 and M9, and no strap may be wider than 2 um,
+so those layers carry at most about a third of their area for each rail.
+
+=====  ===========================  =============================================
+layer  straps (width / pitch)       reaches
+=====  ===========================  =============================================
+M7     0.544 / 5.4 um               spine, channels and margins
+M7     0.544 / 1.8 um               over each partition, onto its M6 pins
+M8     1.0 / 4.0 um                 whole die
+M9     1.8 / 6.0 um                 whole die, fed at the bumps
+=====  ===========================  =============================================
+
+Sign-off takes a partition's 50 mW at the middle of its M6 pins, so the M7
+straps nearest a partition's centre carry most of it. With M7 at 10.8 um
+and M8 and M9 straps of 1.6 um at 8 um, the first routed top dropped 4.7%
+on VDD and 4.9% on VSS there.
 
 The partition's check takes its own drop from its M6 pins, and the top's
 check takes the drop from the bumps to the partitions' pins. The project's

@@ -8,8 +8,8 @@ patience = 6
 
 [files]
 synth = "build/uop_merge/results/asap7/uop_merge/base/1_synth.v"
-odb   = "build/uop_merge/results/asap7/uop_merge/base/6_final.odb"
-gds   = "build/uop_merge/results/asap7/uop_merge/base/6_final.gds"
+odb   = "build/uop_merge/results/asap7/uop_merge/eco/6_final.odb"
+gds   = "build/uop_merge/results/asap7/uop_merge/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -66,3 +66,14 @@ scheme = "qualified"
 from   = ["enables.frame"]
 to     = ["control_ring.ring"]
 reason = "the status frame is held stable by the core until the next request, and the ring loads it only on the synchronized acknowledge"
+
+# Die fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min    = 456.0
+max    = 456.0
+
+[[goal]]
+figure = "die_height_um"
+min    = 198.24
+max    = 198.24

@@ -98,3 +98,14 @@ output_ns = [0.0, 2.350]
 name      = "*"
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min    = 104.0
+max    = 104.0
+
+[[goal]]
+figure = "die_height_um"
+min    = 69.12
+max    = 69.12

@@ -250,8 +250,16 @@ utl::info FLW 7104 "clock_tree: [llength $centre_sinks] sinks at the centre, [jo
 # ----------------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------------
+# The ring clock's gated nets are listed too, because the builder grows no
+# tree behind a clock gate on its own, and their registers lie along the spine.
 set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_nets [list [$ring_net getName]]
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm CLK] getNet] eq $ring_net} {
+    lappend ring_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
-                       -clk_nets [concat [lmap net $local_nets {$net getName}] [$ring_net getName]] \
+                       -clk_nets [concat [lmap net $local_nets {$net getName}] $ring_nets] \
                        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
-utl::info FLW 7105 "clock_tree: tree builder on [llength [lindex $::env(CTS_ARGS) 2]] nets"
+utl::info FLW 7105 "clock_tree: tree builder on [llength [lindex $::env(CTS_ARGS) 2]] nets, [llength $ring_nets] of the ring clock"

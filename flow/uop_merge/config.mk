@@ -59,13 +59,17 @@ endif
 DIE_WIDTH  := $(shell awk 'BEGIN {printf "%.3f", 4 * $(word 1,$(PARTITION_SIZE)) + 3 * 10 + 2 * 5}')
 DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(word 2,$(PARTITION_SIZE)) + 50 + 2 * 5}')
 
-export DIE_AREA          = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA         = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
-export FOOTPRINT_TCL     = $(TOP_FLOW_DIR)/floorplan.tcl
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
-export PDN_TCL           = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL      = $(TOP_FLOW_DIR)/pins.tcl
+export DIE_AREA           = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA          = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
+export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+
+# Scan flops replace the plain ones ahead of placement. The chain is
+# stitched once they are placed.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -75,7 +79,13 @@ export POST_PDN_TCL      = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_DENSITY          = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/place.tcl
+
+# Repair aims at half the slew limit. The spine's nets run up to 200 um to a
+# partition's pins, and at the full limit a grant bit reached partition 7
+# from an unbuffered x1 flop with 325 ps of slew.
+export SLEW_MARGIN            = 50
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -19,12 +19,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.0   -spacing 1.0   -pitch 4.0  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8   -spacing 1.2   -pitch 6.0  -offset 2.0
 
-# Vias up the stack. The default V6 and V8 arrays break the deck's cut
-# spacing, hence the cut pitches.
+# Straps of 1 um and more need 1 um of spacing on M8 and M9, and may be at
+# most 2 um wide. Vias up the stack follow. The default V6 and V8 arrays
+# break the deck's cut spacing, hence the cut pitches.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -35,9 +36,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Drawn over the power pins alone, the partition grid leaves the top's M7 to
-# M9 straps running across the partitions. Over the whole outline it removes
-# them there.
+# Each partition draws about 50 mW through its M6 pins, so its own M7 runs
+# at 1.8 um in place of the spine's and reaches the top's M8. With M7 at
+# 10.8 um and M8 and M9 at 8 um, the partitions' pins dropped 4.7% on VDD
+# and 4.9% on VSS in sign-off.
 define_pdn_grid -macro -cells uop_queue -name partition -voltage_domains CORE \
   -halo {2 2 2 2} -grid_over_pg_pins
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.256 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
