@@ -71,8 +71,23 @@ port                   dir    width  clock         function
 =====================  =====  =====  ============  ============================================
 
 Scan chains 0 to 7 run through partitions 0 to 7, and chain 8 through the
-top's own registers. In the RTL the chains are not stitched and
-``scan_out`` is driven low.
+top's own registers. The chains are stitched by the flow after placement. In
+the RTL they are not stitched, and every ``scan_out`` is driven low.
+
+In shift mode ``scan_en`` is 1, ``scan_in`` is sampled and ``scan_out``
+changes at the rising edge of ``clk``, and ``ring_clk`` must be pulsed with
+``clk`` at the same edge, because chain 8 ends in the ring clock's registers.
+Both resets are held high. Each scan flop inverts, so a chain inverts its
+data when it holds an odd number of flops. The chains of the final
+netlist are listed below.
+
+=====  ======================================  =====  ========
+chain  registers                               flops  inverted
+=====  ======================================  =====  ========
+0-7    partition c, its own chain              1,699  yes
+8      top, 1,396 on ``clk`` then 90 on        1,486  no
+       ``ring_clk``
+=====  ======================================  =====  ========
 
 3. Decode port
 ==============

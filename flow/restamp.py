@@ -119,7 +119,9 @@ def restamp(root, paths, table):
         previous = recorded.get(path)
         if previous is not None and previous[0] == digest:
             mtime = previous[1]
-        elif first_run or status.st_mtime_ns > last_run:
+        elif first_run or previous is None or status.st_mtime_ns > last_run:
+            # A file that enters the table keeps its own date, since it may
+            # have been read by builds before it was tracked.
             mtime = status.st_mtime_ns
             changed.append(path)
         else:

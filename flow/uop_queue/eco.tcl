@@ -77,8 +77,8 @@ if {$setup_before < 0 || $hold_before < 0} {
     global_route -end_incremental
     utl::info FLW 752 "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets rerouted"
 
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
