@@ -228,7 +228,7 @@ fault-boundary-table:
 	grep -q "^set_clock_uncertainty -hold 300" $(FAULT)/hold_uncertainty.sdc
 	$(call expect_fail,boundary-table SDC_func=$(FAULT)/hold_uncertainty.sdc TAPS_DIR=$(TAPS_DIR) OUT=$(FAULT)/out)
 
-# One untapped well more at the top than the partition copies hold
+# An untapped well in the spine, among the places that the top's run lists
 fault-partition-wells:
 	rm -rf $(FAULT)/wells_top
 	mkdir -p $(FAULT)/wells_top
@@ -236,8 +236,7 @@ fault-partition-wells:
 	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
 	    item = [i for i in report["checks"]["lvs"]["items"] if i["name"] == "wells"][0]; \
 	    count = int(re.match(r"(\d+)", item["text"]).group(1)) if item["status"] != "pass" else 0; \
-	    item.update(status="fail", text=re.sub(r"^\d+ n-wells", f"{count + 1} n-wells", item["text"]) \
-	        if count else "1 n-wells reach no tap (fill every row): 1.0,1.0 um"); \
+	    item.update(status="fail", text=f"{count + 1} n-wells reach no tap (fill every row): 228.0,99.0 um"); \
 	    json.dump(report, open(sys.argv[2], "w"))' \
 	    $(call root_path,$(TOP_SIGNOFF))/report.json $(FAULT)/wells_top/report.json
 	$(call expect_fail,partition-wells TOP_SIGNOFF=$(FAULT)/wells_top OUT=$(FAULT)/out)

@@ -4,8 +4,10 @@
 # ============================================================================
 # The top's lvs run reports n-wells of the partition copies without taps,
 # since it takes the partition's taps from no cell of the top. This check
-# passes only when every such miss is a partition row, the partition's own
-# run passed its wells on the same GDS, and the top misses nothing else.
+# passes only when every listed miss lies inside a partition, the misses are
+# no more than the partition's row positions in all copies, the partition's
+# own run passed its wells on the same GDS, and the top's placement check,
+# which holds the top's cells to the tap distance, passed.
 
 import argparse
 import json
@@ -128,8 +130,13 @@ outside = [point for point in points
            if not any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for x0, y0, x1, y1 in outlines)]
 if outside:
     fail(f"listed misses outside every partition: {outside}")
-if misses != expected:
-    fail(f"{misses} wells miss at the top, against {rows} row positions in each of {len(outlines)} partitions")
+if misses > expected:
+    fail(f"{misses} wells miss at the top, more than {rows} row positions in each of {len(outlines)} partitions")
+
+# The top's own cells and their taps
+placement = top.get("checks", {}).get("placement", {}).get("status")
+if placement != "pass":
+    fail(f"the top's placement check, which holds its cells to the tap distance, is '{placement}'")
 
 print(f"PASS partition_wells: {misses} misses, {rows} row positions in each of {len(outlines)} copies, "
       f"{len(points)} listed places inside partitions, partition GDS passed its own wells check")

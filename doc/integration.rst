@@ -71,7 +71,15 @@ full in *Micro-op merge unit: interface*.
 The unit has nine scan chains: chain c (0 to 7) through partition c, and
 chain 8 through the top's own registers. ``scan_en`` is 1 in ``shift`` mode,
 where both clocks run at 100 MHz. ASAP7's scan flip-flop has only an
-inverting output, so each chain's parity is given with the chain.
+inverting output, so each chain's parity is given with the chain in
+*Micro-op merge unit: interface*, section 2.
+
+Chain 8 holds the core clock's registers first and the ring clock's last.
+The tester must pulse ``ring_clk`` with ``clk`` at the same edge. The link
+between the two domains then launches on the core clock, whose tree is the
+later one, so it keeps its hold. A ``ring_clk`` edge that lags the ``clk``
+edge by more than the difference of the two trees' insertion delays breaks
+that hold.
 
 5. Status of the views
 ======================

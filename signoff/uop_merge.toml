@@ -67,6 +67,12 @@ from   = ["enables.frame"]
 to     = ["control_ring.ring"]
 reason = "the status frame is held stable by the core until the next request, and the ring loads it only on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "chain 8 ends on a ring clock register, and scan_out is read by the tester in shift mode alone, where both clocks are pulsed at the same edge; in functional mode its value is not used"
+
 # Die fixed at RTL freeze
 [[goal]]
 figure = "die_width_um"

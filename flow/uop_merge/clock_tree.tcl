@@ -259,7 +259,22 @@ foreach gate [$block getInsts] {
     lappend ring_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
+# So are the core clock's gated nets whose registers spread over more than
+# 20 um: the status frame's registers stand across the spine's height, and
+# one gate drove 15 of them at 168 ps of slew at TT.
+set spread_nets {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] eq $ring_net} continue
+  set output [$gate findITerm GCLK]
+  set points [lmap pin [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output] {pin_point $pin}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  if {[llength $points] > 1 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > 20.0} {
+    lappend spread_nets [[$output getNet] getName]
+  }
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
-                       -clk_nets [concat [lmap net $local_nets {$net getName}] $ring_nets] \
+                       -clk_nets [concat [lmap net $local_nets {$net getName}] $ring_nets $spread_nets] \
                        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
-utl::info FLW 7105 "clock_tree: tree builder on [llength [lindex $::env(CTS_ARGS) 2]] nets, [llength $ring_nets] of the ring clock"
+utl::info FLW 7105 "clock_tree: tree builder on [llength [lindex $::env(CTS_ARGS) 2]] nets, [llength $ring_nets] of the ring clock, [llength $spread_nets] spread gated nets"

@@ -36,12 +36,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
+# The halo is half the rows' keep-out, so that the spine's M5 straps still
+# cross the first rail beside each partition. At the full 2 um they stopped
+# short of it, and the row fed only from the channels dropped 3.4% on VSS.
 # Each partition draws about 50 mW through its M6 pins, so its own M7 runs
 # at 1.8 um in place of the spine's and reaches the top's M8. With M7 at
 # 10.8 um and M8 and M9 at 8 um, the partitions' pins dropped 4.7% on VDD
 # and 4.9% on VSS in sign-off.
 define_pdn_grid -macro -cells uop_queue -name partition -voltage_domains CORE \
-  -halo {2 2 2 2} -grid_over_pg_pins
+  -halo {1 1 1 1} -grid_over_pg_pins
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.256 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}

@@ -36,11 +36,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-if {$setup_before < 0 || $hold_before < 0} {
+# A setup margin (ECO_SETUP_MARGIN, ps) covers what the top's timing through
+# the partition's views does not see of the flat design.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+
+if {$setup_before < $setup_margin || $hold_before < 0} {
     remove_fillers
     set_dont_use $::env(DONT_USE_CELLS)
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -hold_margin 0 -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp
     repair_timing -hold -hold_margin 2
 
     # Only new and resized cells move.
