@@ -743,4 +743,7 @@ output is unknown after reset, flat timing across both levels with extracted
 parasitics, tap spread, skew and insertion, the hold-buffer and SLVT shares,
 utilization and channels, the summed IR drop and the queue read to rename
 latency. They also write the table of tap arrivals and of the hold slack of
-all paths between partitions at FF.
+all paths between partitions at FF. The SDC sets no limit on clock slew, so
+no own check of it is run. Sign-off's lvs run at the top counts the partition
+copies' own rows as untapped wells, and a check of the project stands in for
+that item (its conditions are in ``checks/partition_wells.py``).
