@@ -84,6 +84,47 @@ utl::info FLW 7111 [format "clock_repair: taps at %.1f to %.1f ps, spine registe
   [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals] $target]
 
 # ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+# The builder's sink clustering left two registers 84 and 90 um from their
+# leaf buffer, whose clock pins then had 107 and 81 ps of slew at TT (limit
+# 60 ps). A register farther than 45 um from its leaf buffer (Manhattan, pin
+# to pin) gets a buffer of its own halfway along, before the branches are
+# balanced below.
+set far_limit 45.0
+set far_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![[[$iterm getInst] getMaster] isSequential]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance <= $far_limit} continue
+    set point [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    set name clock_far_$far_count
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] \
+      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -buffer_cell BUFx4_ASAP7_75t_L -location $point -buffer_name $name -net_name ${name}_out]]
+    $buffer rename $name
+    set output [[$buffer findITerm Y] getNet]
+    $output rename ${name}_out
+    $output setSigType CLOCK
+    utl::info FLW 7115 [format "clock_repair: %s %.1f um from %s, buffered at %.1f %.1f" \
+      [[$iterm getInst] getName] $distance [[$driver getInst] getName] {*}$point]
+    incr far_count
+  }
+}
+utl::info FLW 7116 "clock_repair: $far_count registers farther than $far_limit um from their leaf buffer got a buffer"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Local tree delay
 # ----------------------------------------------------------------------------
 # The tree builder grows the clock gates and the plain registers below a
@@ -128,7 +169,8 @@ foreach root [$block getInsts] {
 detailed_placement
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match clock_delay_* [$inst getName]] || [string match clock_local_* [$inst getName]]} {
+  if {[string match clock_delay_* [$inst getName]] || [string match clock_local_* [$inst getName]] ||
+      [string match clock_far_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
   }
