@@ -46,6 +46,38 @@ dict for {where count} $failing {
 # Worst paths
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Paths of the design review, reported and not judged
+# ----------------------------------------------------------------------------
+# Worst setup slack of the take-count loop (paths ending at its registers),
+# of the grant word into each partition and of the rows out of each
+# partition, through the partition's pins.
+proc worst_setup {args} {
+    set paths [find_timing_paths -path_delay max {*}$args]
+    if {![llength $paths]} {
+        return "no path"
+    }
+    # get_property gives the slack in the library's unit, ps on this kit
+    return [format "%+.1f ps" [get_property [lindex $paths 0] slack]]
+}
+if {$::env(SIGNOFF_MODE) eq "func"} {
+    set loop_registers {}
+    foreach register [all_registers -cells] {
+        if {[string match take_loop.* [get_full_name $register]]} {
+            lappend loop_registers $register
+        }
+    }
+    if {![llength $loop_registers]} {
+        fail "no take-count loop register"
+    }
+    puts [format "  %-40s %s" "take-count loop, worst setup" [worst_setup -to $loop_registers]]
+    foreach partition $partitions {
+        puts [format "  %-40s %-12s %-12s" "$partition grant in, rows out" \
+                  [worst_setup -through [get_pins $partition/grt_*]] \
+                  [worst_setup -through [get_pins $partition/row_*]]]
+    }
+}
+
 file mkdir [file dirname $::env(CHECK_REPORT)]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(CHECK_REPORT)
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $::env(CHECK_REPORT)
