@@ -115,5 +115,18 @@ second run's figures.
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS uop_queue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+6. Fourth run
+=============
+
+The configuration then gained the outline goals of the RTL freeze
+(*Micro-op merge unit: specification*, section 6.5), and the whole run was
+repeated on the same routed database.
+
+::
+
+    SIGNOFF PASS uop_queue: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the third run: setup +23.6 ps at SS, hold +6.7 ps
+at FF, 1,781 um2 of cells, 49.5 mW. The top's passes use this run's outputs.
 
 .. image:: 2026-12-24-uop_queue-route.png

@@ -21,14 +21,21 @@ clock tree, balanced  uop_queue   cts          +25.9      0      +9.7       --  
 route, first signoff  uop_queue   signoff      +12.1      0      +7.4       0         0      1,772 (c)    2026-12-24-uop_queue-route
 signoff, passes       uop_queue   signoff      +23.6      0      +6.7       0         0      1,781 (c)    2026-12-24-uop_queue-signoff
 floorplan             uop_merge   floorplan    --         --     --         --        --     --           2026-12-24-uop_merge-floorplan
-placement, OR trees   uop_merge   placement    +17.8      0      --         158,821   --     59,473 (u)      2026-12-24-uop_merge-place
+placement, OR trees   uop_merge   placement    +17.8      0      --         158,821   --     59,473 (u)   2026-12-24-uop_merge-place
 placement, columns    uop_merge   placement    +27.8      0      --         0         --     --           2026-12-24-uop_merge-place
 H-tree and tree       uop_merge   cts          +3.4       --     +10.0      --        --     --           2026-12-24-uop_merge-clock-tree
 route                 uop_merge   route        -9.3       --     0 viol.    0         0      59,352 (u)   2026-12-24-uop_merge-route
 signoff, first        uop_merge   signoff      -9.3       -9.3   0 viol.    0         0      1,626 (c)    2026-12-24-uop_merge-signoff
+second pass, ECO      uop_merge   eco          +8.3       0      +6.6       0         0      --           2026-12-24-uop_merge-second-pass
+third pass, ECO 25    uop_merge   signoff      +30.8      0      +5.9       0         0      2,059 (c)    2026-12-24-uop_merge-full-pass
+fourth pass, ECO 25   uop_merge   signoff      +23.6      0      +7.0       0         0      2,063 (c)    2026-12-24-uop_merge-full-pass
+fifth pass, ECO 50    uop_merge   signoff      +39.7      0      +7.0       0         0      2,063 (c)    2026-12-24-uop_merge-full-pass
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and
 partitions included: 52% and 67% of the core.
-The top's figures rest on provisional partition views written from the
-placed partition, so they are estimates.
+The top's placement rows and the first clock-tree trials rest on provisional
+partition views written from the placed partition; the clock-tree result,
+the route and every later row use the hand-off views of the signed-off
+partition. The top's sign-off rows give its own run, through the
+partition's views; flat timing across both levels is in the records.
