@@ -100,3 +100,9 @@ load_ff   = 5
 [[goal]]
 figure = "bench_uops_per_cycle"
 min    = 8.0
+
+# Die fixed at RTL freeze: 456 x 198.24 um, two rows of four partition
+# outlines, channels of at most 10 um and the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 90397.5

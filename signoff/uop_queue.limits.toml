@@ -26,3 +26,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: 104 x 69.12 um, the core area that 56%
+# utilization gives the synthesized cells and the eight banks
+[[goal]]
+figure = "die_area_um2"
+max    = 7188.5
