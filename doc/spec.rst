@@ -397,14 +397,14 @@ pins are listed below.
 edge                pins                                                   count
 ==================  =====================================================  ====
 outer               ``dec_*``                                              159
-spine-facing        ``row_*`` 632, ``blk_*`` 15, ``grt_*`` 12, ``hd_seq``  683
+spine-facing        ``row_*`` 632, ``blk_*`` 10, ``grt_*`` 12, ``hd_seq``  678
                     10, ``sts_*`` 8, ``cfg_enable``, ``clk`` (tap, at the
                     centre), ``rst_n``, ``scan_*`` 3
-total                                                                      842
+total                                                                      837
 ==================  =====================================================  ====
 
 On the 104 um spine-facing edge the pins are placed at a 0.144 um pitch,
-which gives 708 places for the 683 pins. The decode pins sit over
+which gives 708 places for the 678 pins. The decode pins sit over
 the pin channels, where the write logic lies.
 
 The top's pins are placed by edge as follows.
@@ -471,6 +471,18 @@ top (die)  456 x 198.24 um        4 x 104 + 3 x 10 + 2 x 5 by 2 x 69.12 + 50 + 2
 
 From freeze on, a change to the RTL needs a reason from a report, a review
 or a failing test, and the run record that gives the reason names it.
+
+The changes made since freeze are listed in the table below.
+
+=====================  ========================================================
+change                 reason
+=====================  ========================================================
+``blk_seq`` narrowed   The top reads only bits 4 to 0 as the order-table index,
+to 5 bits              so bits 9 to 5 left the partition on pins that drove
+                       nothing in the merged layout (fifth top pass). The
+                       push-window compare inside the partition still uses the
+                       full 10-bit sequence number.
+=====================  ========================================================
 
 7. Clock distribution
 =====================

@@ -18,7 +18,7 @@ module queue_push (
   input  logic [2:0] push_last,
 
   output logic       blk_valid,
-  output logic [9:0] blk_seq,
+  output logic [4:0] blk_seq,
   output logic [3:0] blk_count
 );
 
@@ -70,7 +70,7 @@ module queue_push (
   );
 
   always_ff @(posedge push_clk) begin
-    blk_seq <= push_seq;
+    blk_seq <= push_seq[4:0];
     blk_count <= {1'b0, push_last} + 4'd1;
   end
 

@@ -117,7 +117,6 @@ module uop_merge #(
   logic [NUM_CLUSTERS-1:0][9:0]   hd_seq;
   logic [NUM_CLUSTERS-1:0]        cfg_enable;
   logic [NUM_CLUSTERS-1:0]        blk_valid;
-  logic [NUM_CLUSTERS-1:0][9:0]   blk_seq;
   logic [NUM_CLUSTERS-1:0][4:0]   blk_index;
   logic [NUM_CLUSTERS-1:0][3:0]   blk_count;
   logic [NUM_CLUSTERS-1:0][7:0]   row_valid;
@@ -145,7 +144,7 @@ module uop_merge #(
       .hd_seq        (hd_seq[c]),
       .cfg_enable    (cfg_enable[c]),
       .blk_valid     (blk_valid[c]),
-      .blk_seq       (blk_seq[c]),
+      .blk_seq       (blk_index[c]),
       .blk_count     (blk_count[c]),
       .row_valid     (row_valid[c]),
       .row_uop       (row_uop[c]),
@@ -153,9 +152,6 @@ module uop_merge #(
       .sts_occupancy (sts_occupancy[c]),
       .sts_error     (sts_error[c])
     );
-
-    // table index, sequence number modulo 32
-    assign blk_index[c] = blk_seq[c][4:0];
   end
 
   // clusters left out when fewer than eight are built

@@ -23,7 +23,7 @@ module uop_queue (
   input  logic         cfg_enable,
 
   output logic         blk_valid,
-  output logic [9:0]   blk_seq,
+  output logic [4:0]   blk_seq,
   output logic [3:0]   blk_count,
 
   output logic [7:0]   row_valid,

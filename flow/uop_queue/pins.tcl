@@ -77,7 +77,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 set west_control [concat [bus grt_take 0 3] [bus grt_first 0 2] [bus grt_out 0 2] grt_fin grt_flush \
                       [bus hd_seq 0 9] cfg_enable rst_n scan_en scan_in]
-set east_control [concat scan_out blk_valid [bus blk_seq 0 9] [bus blk_count 0 3] \
+set east_control [concat scan_out blk_valid [bus blk_seq 0 4] [bus blk_count 0 3] \
                       [bus sts_occupancy 0 6] sts_error]
 
 set tap [on_track $centre]
