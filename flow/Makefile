@@ -37,7 +37,7 @@ QUEUE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  WORK_HOME=$(QUEUE_WORK) NUM_CORES=$(QUEUE_CORES) \
                  DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
 
-QUEUE_PLACE_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,floorplan.tcl pins.tcl pdn.tcl global_place.tcl place.tcl) \
+QUEUE_PLACE_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,floorplan.tcl pins.tcl pdn.tcl global_place.tcl port_buffers.tcl place.tcl) \
                      $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl
 QUEUE_CLOCK_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,clock_tree.tcl clock_groups.tcl clock_repair.tcl)
 
@@ -107,6 +107,8 @@ $(QUEUE_ECO)/6_final.gds: $(QUEUE_RESULTS)/6_final.odb $(FLOW_DIR)/uop_queue/eco
 QUEUE_VIEW_CORNERS := slow typical fast
 
 uop_queue-views: uop_queue-eco
+	$(QUEUE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/uop_queue/check_ports.tcl \
+	    RUN_LOG_NAME_STEM=6_check_ports CHECK_ODB=$(QUEUE_ECO)/6_final.odb
 	mkdir -p $(QUEUE_VIEWS)
 	for corner in $(QUEUE_VIEW_CORNERS); do \
 	    rm -rf $(QUEUE_WORK)/results/asap7/uop_queue/view_$$corner; \

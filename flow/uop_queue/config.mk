@@ -15,7 +15,8 @@ export FLOW_ROOT       = $(ROOT_DIR)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export VERILOG_FILES         ?= $(sort $(wildcard $(ROOT_DIR)/rtl/*.sv))
+export VERILOG_FILES         ?= $(addprefix $(ROOT_DIR)/rtl/,uop_queue.sv bank_ram.sv clock_gate.sv) \
+                                $(sort $(wildcard $(ROOT_DIR)/rtl/queue_*.sv))
 export SYNTH_HDL_FRONTEND     = slang
 export SDC_FILE               = $(ROOT_DIR)/constraints/uop_queue.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1071.4
@@ -55,6 +56,10 @@ export FOOTPRINT_TCL       = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(ROOT_DIR)/flow/scan_swap.tcl
 export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+
+# The top's taps are RVT, and so are these, so that both levels of the
+# merged layout use one tap cell.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
