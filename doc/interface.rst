@@ -115,7 +115,7 @@ block's slot 0. ``dec<c>_credit`` is high for one cycle for each credit
 returned, at most one a cycle. The partition owes a credit for each row that
 it frees (its block has been taken to the end, or dropped by a flush) and
 for each slot 0 that it drops. Owed credits are counted and returned one a
-cycle, in the order owed.
+cycle, in the order owed, with the latency given in section 8.1.
 
 After a core reset the cluster holds no credits, and the head of the unit is
 sequence number 0, so the first block after a core reset carries sequence
@@ -348,10 +348,10 @@ port                dir    width  function
 ``grt_out``         in     3      first rename slot of the run
 ``grt_fin``         in     1      the grant takes the head block to its end
 ``grt_flush``       in     1      free every row and drop the input lanes
-``hd_seq``          in     10     head sequence number, for the push window
+``hd_seq``          in     10     head sequence number for the push-window compare
 ``cfg_enable``      in     1      cluster enable
 ``blk_valid``       out    1      push of a complete block
-``blk_seq``         out    10     its sequence number
+``blk_seq``         out    5      its sequence number modulo 32, the table index
 ``blk_count``       out    4      its micro-op count, 1 to 8
 ``row_valid``       out    8      rotated row, valid slots
 ``row_uop``         out    512    rotated row, micro-ops
@@ -379,6 +379,35 @@ row, drops both input lanes (returning the credit of a slot 0 among them)
 and owes a credit for each freed row. It leaves no block open and sets no
 error bit, so the first new slot 0 after the flush starts a block normally.
 
+A credit is owed in the cycle in which the partition frees a row or drops a
+slot 0. The owed-credit counter takes it at the end of that cycle and
+the credit register at the end of the next, so the pulse is on
+``dec_credit``, and on ``dec<c>_credit`` at the unit's pin, two cycles after
+the owing cycle. The table gives these cycles for a take in cycle t and a
+flush at the pins in cycle f.
+
+=====  =====  ==============================================================
+owed   pulse  event
+=====  =====  ==============================================================
+t+1    t+3    grant with ``grt_fin`` in cycle t+1
+f+2    f+4    ``grt_flush`` in cycle f+2, for each row that it frees and each
+              slot 0 at the decode pins in cycle f+1
+d+1    d+3    slot 0 at the decode pins in cycle d that gets no row (section
+              3.3)
+=====  =====  ==============================================================
+
+A block taken to its end in cycle t thus returns its credit in the cycle in
+which its last micro-op is on ``ren_*``. A slot 0 at the pins in cycle f is
+handled in cycle f+1 as in any other cycle. If it gets a row, ``grt_flush``
+frees that row in f+2, and otherwise it is owed in f+1.
+
+The pulse cycles hold when no older credit is waiting. Waiting credits leave
+one a cycle with no idle cycle between them, so a credit owed in cycle n is
+returned in cycle n+2 or in the cycle after the previous credit, whichever
+is later. A flush that frees k rows of a partition that owes nothing else
+returns their credits in cycles f+4 to f+3+k. No credit is returned before
+cycle 16 after a core reset (section 7), and one owed earlier waits for it.
+
 8.2 Rotated row
 ---------------
 
@@ -400,10 +429,14 @@ in cycle d+6 at the earliest.
 
 ``hd_seq`` in cycle n equals the scheduler's head in cycle n, so it is 0
 after a core reset and ``flush_seq + 1`` from cycle f+2 of an applied flush.
-The partition uses it for the push window alone: a block is pushed in cycle p
-only if ``(blk_seq - hd_seq) mod 1024`` is below 32 with ``hd_seq`` as it
-stands in cycle p-1, when the push register is loaded. A block outside the
-window waits, and the younger blocks of its partition wait behind it.
+The partition uses it for the push-window compare alone, which is made
+inside the partition on the block's full 10-bit sequence number s from the
+tag store. A block is pushed in cycle p only if ``(s - hd_seq) mod 1024`` is
+below 32 with ``hd_seq`` as it stands in cycle p-1, when the push register
+is loaded. A block outside the window waits, and the younger blocks of its
+partition wait behind it. Only s modulo 32 leaves the partition, on
+``blk_seq``, and the top uses it as the order-table index. The window keeps
+every pushed block within 32 of the head, so the index is never ambiguous.
 
 The pushes around a flush at the pins in cycle f that the unit applies
 (section 5) are handled as the table gives. A second flush that is applied
@@ -424,10 +457,20 @@ A block pushed in cycles f to f+2 is younger than the flush point, because
 none of its micro-ops can have been taken. The partition is not told that
 its push was dropped. The block's row stays held until cycle f+2, when
 ``grt_flush`` frees it with every other row of the partition and one credit
-is owed for it (section 8.1). That credit is returned on ``dec_credit`` in
-the order owed (section 3.2), and no other credit is returned for the
-block. No micro-op of a dropped block is presented, and its sequence number
-is next delivered from the block that the clusters send after the flush.
+is owed for it. That credit is returned on ``dec_credit`` as section 8.1
+gives, and no other credit is returned for the block. No micro-op of a
+dropped block is presented, and its sequence number is next delivered from
+the block that the clusters send after the flush.
+
+The push in cycle f is finding M-1, "Push in the cycle of the flush", of
+*Micro-op merge unit: protocol and pipeline models*, section 7. When the
+write wins over the clear instead, the pipeline model finds a stale table
+entry, so the outcome in the table is required. The testbench's
+``flush_timing`` run pushes blocks of two partitions in cycle f and then
+sends their sequence numbers again from another cluster. It also sends a
+younger block with its end of block at the pins in each cycle from f-9 to
+f+1, so that its push falls in each cycle from f-6 to f+2, or in the last
+two cases the block is dropped at the pins.
 
 8.4 Reset
 ---------

@@ -13,8 +13,11 @@ class merge_model;
   localparam int TABLE       = 32;
   localparam int HISTORY     = 64;
   localparam int QUIET       = 8;
-  localparam int SLACK       = 4;
   localparam int BACK_LIMIT  = 520;
+
+  // A freed row is owed in the cycle that frees it and reaches the pin two
+  // cycles later, through the owed-credit counter and the credit register.
+  localparam int CREDIT_LATENCY = 2;
 
   // --------------------------------------------------------------------------
   // Run state
@@ -64,11 +67,16 @@ class merge_model;
   longint      hi_last    [CLUSTERS];
   longint      lo_last    [CLUSTERS];
 
-  // owed decode credits: earliest possible pulse and latest due cycle
-  longint      owe_early  [CLUSTERS][$];
-  longint      owe_due    [CLUSTERS][$];
-  longint      last_pulse [CLUSTERS];
+  // owed decode credits, by the earliest and latest cycle in which the
+  // partition can owe each one
+  longint      owe_lo     [CLUSTERS][$];
+  longint      owe_hi     [CLUSTERS][$];
   bit          pulse_hold [CLUSTERS][8];
+
+  // partition full at the start of the cycle after a flush, for a slot 0
+  // at the pins in the flush's cycle
+  bit          flush_full [CLUSTERS];
+  longint      replay_finish [int];
 
   // --------------------------------------------------------------------------
   // Rename credits: cumulative counts since release, by cycle
@@ -107,6 +115,8 @@ class merge_model;
   longint      fig_cycles;
   longint      takes_exact;
   longint      takes_range;
+  longint      credits_exact;
+  longint      credits_range;
   longint      uops_checked;
   longint      last_present;
   longint      violations    [7];
@@ -131,6 +141,8 @@ class merge_model;
     fig_cycles   = 0;
     takes_exact  = 0;
     takes_range  = 0;
+    credits_exact = 0;
+    credits_range = 0;
     uops_checked = 0;
     last_present = 0;
     trace        = 0;
@@ -151,7 +163,6 @@ class merge_model;
       err_bit[c]    = 0;
       open[c]       = 0;
       rows[c]       = 0;
-      last_pulse[c] = 0;
       hi_last[c]    = -100;
       lo_last[c]    = -100;
     end
@@ -193,13 +204,21 @@ class merge_model;
     return r_cum[int'(y % HISTORY)];
   endfunction
 
-  function void owe(int c, longint early, longint due);
-    int at;
-    at = owe_early[c].size();
-    while (at > 0 && owe_early[c][at-1] > early)
+  // Nothing is returned before cycle 16 after release, so a credit owed
+  // earlier waits for that cycle.
+  function void owe(int c, longint lo, longint hi);
+    int     at;
+    longint first;
+    first = rel_base + 16 - CREDIT_LATENCY;
+    if (lo < first)
+      lo = first;
+    if (hi < first)
+      hi = first;
+    at = owe_lo[c].size();
+    while (at > 0 && owe_lo[c][at-1] > lo)
       at--;
-    owe_early[c].insert(at, early);
-    owe_due[c].insert(at, due);
+    owe_lo[c].insert(at, lo);
+    owe_hi[c].insert(at, hi);
   endfunction
 
   function int blocks_held();
@@ -214,7 +233,7 @@ class merge_model;
     int n;
     n = 0;
     for (int c = 0; c < CLUSTERS; c++)
-      n += owe_early[c].size();
+      n += owe_lo[c].size();
     return n;
   endfunction
 
@@ -234,8 +253,9 @@ class merge_model;
       rows[c]     = 0;
       hi_queue[c].delete();
       lo_queue[c].delete();
-      owe_early[c].delete();
-      owe_due[c].delete();
+      owe_lo[c].delete();
+      owe_hi[c].delete();
+      flush_full[c] = 0;
       for (int k = 0; k < 8; k++)
         pulse_hold[c][k] = 0;
     end
@@ -270,9 +290,8 @@ class merge_model;
       err_bit[c]    = 0;
       hi_last[c]    = -100;
       lo_last[c]    = -100;
-      last_pulse[c] = now + 15;
       for (int k = 0; k < ROWS; k++)
-        owe(c, now + 16, now + 16);
+        owe(c, now + 16 - CREDIT_LATENCY, now + 16 - CREDIT_LATENCY);
     end
   endfunction
 
@@ -423,7 +442,7 @@ class merge_model;
         done_first.push_back(b_first[seq]);
         done_last.push_back(cyc);
         rows[b_cluster[seq]]--;
-        owe(b_cluster[seq], t + 2, t + 2);
+        owe(b_cluster[seq], t + 1, t + 1);
         b_valid[seq] = 0;
         head = (head + 1) & (SEQS - 1);
       end
@@ -446,6 +465,7 @@ class merge_model;
   function void credit_pulses(bit [7:0] pulse);
     longint x;
     int     k;
+    int     pick;
     if (in_reset) begin
       if (started && cyc >= assert_cyc + QUIET && pulse != 0)
         error($sformatf("dec credit %b while the core is in reset", pulse));
@@ -463,20 +483,32 @@ class merge_model;
       return;
     k = int'(x % 8);
     for (int c = 0; c < CLUSTERS; c++) begin
-      if (x - rel_base >= 16 && x - rel_base <= 79 && !pulse_hold[c][k])
-        error($sformatf("dec%0d_credit low in cycle %0d after release, within the 64 initial credits", c, x - rel_base));
+      // A pulse is matched to the owed credit with the earliest latest cycle.
+      // Only rows held at a flush are known to a range of cycles, because
+      // the takes squashed by the flush never reach the pins.
+      pick = -1;
+      for (int i = 0; i < owe_lo[c].size() && owe_lo[c][i] + CREDIT_LATENCY <= x; i++)
+        if (pick < 0 || owe_hi[c][i] < owe_hi[c][pick])
+          pick = i;
       if (pulse_hold[c][k]) begin
-        if (owe_early[c].size() == 0 || owe_early[c][0] > x)
-          error($sformatf("dec%0d_credit in cycle %0d with no credit owed", c, x));
+        if (pick < 0)
+          error($sformatf("dec%0d_credit in cycle %0d with no credit owed by cycle %0d",
+                          c, x, x - CREDIT_LATENCY));
         else begin
-          void'(owe_early[c].pop_front());
-          void'(owe_due[c].pop_front());
+          if (owe_lo[c][pick] == owe_hi[c][pick])
+            credits_exact++;
+          else
+            credits_range++;
+          owe_lo[c].delete(pick);
+          owe_hi[c].delete(pick);
         end
-        last_pulse[c] = x;
       end
-      else if (owe_due[c].size() > 0 && owe_due[c][0] + SLACK < x && x - last_pulse[c] > SLACK)
-        error($sformatf("dec%0d_credit overdue: a credit owed since cycle %0d is not returned by cycle %0d",
-                        c, owe_due[c][0], x));
+      else if (pick >= 0 && owe_hi[c][pick] + CREDIT_LATENCY <= x) begin
+        error($sformatf("dec%0d_credit low in cycle %0d, with a credit owed in cycle %0d",
+                        c, x, owe_hi[c][pick]));
+        owe_lo[c].delete(pick);
+        owe_hi[c].delete(pick);
+      end
     end
   endfunction
 
@@ -519,10 +551,63 @@ class merge_model;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Takes of cycles f-2 to f, which a flush in cycle f squashes. The pins
+  // never show them, so they are replayed from the take bounds, with the
+  // largest or the smallest take each cycle, and the cycle in which each
+  // finished block's row is freed is left in replay_finish.
+  // --------------------------------------------------------------------------
+  function void squashed_takes(longint f, bit largest);
+    int      saved_head;
+    longint  saved_total;
+    int      touched     [$];
+    int      saved_taken [$];
+    int      lo;
+    int      hi;
+    int      seen;
+    longint  credits;
+    int      n;
+    int      seq;
+    int      part;
+    saved_head  = head;
+    saved_total = p_total;
+    replay_finish.delete();
+    for (longint t = f - 2; t <= f; t++) begin
+      bounds(t, lo, hi, seen, credits);
+      n = largest ? hi : lo;
+      p_total += n;
+      while (n > 0 && b_valid[head]) begin
+        seq  = head;
+        part = b_count[seq] - b_taken[seq];
+        if (part > n)
+          part = n;
+        touched.push_back(seq);
+        saved_taken.push_back(b_taken[seq]);
+        b_taken[seq] += part;
+        n -= part;
+        if (b_taken[seq] < b_count[seq])
+          break;
+        replay_finish[seq] = t + 1;
+        head = (head + 1) & (SEQS - 1);
+      end
+    end
+
+    // state as presented
+    for (int i = touched.size() - 1; i >= 0; i--)
+      b_taken[touched[i]] = saved_taken[i];
+    head    = saved_head;
+    p_total = saved_total;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Flush at the pins in cycle cyc; returns 1 when the unit applies it
   // --------------------------------------------------------------------------
   function bit flush(int fseq, int fslot, bit unseen = 0);
-    int at;
+    int     at;
+    longint fin_large [int];
+    longint fin_small [int];
+    longint by_large;
+    longint by_small;
+    int     freed [CLUSTERS];
     if (in_reset || rel() < 3)
       return 0;
     if (fl_cyc.size() > 0 && cyc - fl_cyc[$] <= 2 &&
@@ -532,10 +617,29 @@ class merge_model;
     end
     flushes_applied++;
 
+    // Each held row is freed by a squashed take that finishes its block, in
+    // the cycle after that take, or else by grt_flush in cycle f+2.
+    squashed_takes(cyc, 1);
+    fin_large = replay_finish;
+    squashed_takes(cyc, 0);
+    fin_small = replay_finish;
+    for (int c = 0; c < CLUSTERS; c++)
+      freed[c] = 0;
+    for (int s = 0; s < SEQS; s++)
+      if (b_valid[s]) begin
+        by_large = fin_large.exists(s) ? fin_large[s] : cyc + 2;
+        by_small = fin_small.exists(s) ? fin_small[s] : cyc + 2;
+        if (by_large <= by_small)
+          owe(b_cluster[s], by_large, by_small);
+        else
+          owe(b_cluster[s], by_small, by_large);
+        if (by_large <= cyc)
+          freed[b_cluster[s]]++;
+      end
+
     // every held block is younger than the flush point
     for (int c = 0; c < CLUSTERS; c++) begin
-      for (int k = 0; k < rows[c]; k++)
-        owe(c, cyc, cyc + 3);
+      flush_full[c] = rows[c] - freed[c] >= ROWS;
       rows[c] = 0;
       open[c] = 0;
       hi_queue[c].delete();
@@ -616,7 +720,7 @@ class merge_model;
     err_bit[c] = 1;
     violations[kind]++;
     if (dropped_slot0)
-      owe(c, cyc + 1, cyc + 2);
+      owe(c, cyc + 1, cyc + 1);
   endfunction
 
   function void lane(int c, bit [13:0] tag, bit [63:0] uop);
@@ -679,12 +783,26 @@ class merge_model;
   endfunction
 
   function void decode(int c, bit [1:0] valid, bit [27:0] tags, bit [127:0] uops);
+    bit     after_flush;
+    bit     kept;
+    longint owed;
     if (in_reset || rel() < 4 || valid == 0)
       return;
+
+    // Lanes at the pins in cycle f+1 meet grt_flush in f+2, which owes every
+    // slot 0 among them. Those in cycle f are handled as usual in f+1, and a
+    // slot 0 that gets a row is then owed with the row in f+2.
     if (cyc >= drop_lo && cyc <= drop_hi) begin
+      after_flush = 0;
+      foreach (fl_cyc[i])
+        if (fl_cyc[i] == cyc - 1)
+          after_flush = 1;
       for (int k = 0; k < 2; k++)
-        if (valid[k] && tags[14*k+1 +: 3] == 0)
-          owe(c, cyc + 1, cyc + 2);
+        if (valid[k] && tags[14*k+1 +: 3] == 0) begin
+          kept = enabled[c] && !flush_full[c] && (k == 0 || (valid[0] && tags[17:15] != tags[3:1]));
+          owed = kept && !after_flush ? cyc + 2 : cyc + 1;
+          owe(c, owed, owed);
+        end
       open[c] = 0;
       return;
     end
@@ -714,7 +832,7 @@ class merge_model;
       if (b_valid[s])
         return 0;
     for (int c = 0; c < CLUSTERS; c++)
-      if (owe_early[c].size() > 0 || open[c])
+      if (owe_lo[c].size() > 0 || open[c])
         return 0;
     return 1;
   endfunction

@@ -1056,6 +1056,7 @@ module uop_merge_tb;
     $display("NOTE test %s: %0d cycles, %0d micro-ops checked, takes exact %0d ranged %0d, flushes applied %0d ignored %0d",
              test_name, cycle, model.uops_checked, model.takes_exact, model.takes_range,
              model.flushes_applied, model.flushes_ignored);
+    $display("NOTE decode credits matched exact %0d ranged %0d", model.credits_exact, model.credits_range);
     $display("NOTE violations V1..V6: %0d %0d %0d %0d %0d %0d; ring updates %0d captures %0d",
              model.violations[1], model.violations[2], model.violations[3], model.violations[4],
              model.violations[5], model.violations[6], rg_updates, rg_captures);
