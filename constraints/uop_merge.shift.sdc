@@ -7,11 +7,13 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period 10000.0
-set ring_period 10000.0
+# The tester drives clk and ring_clk from one shift clock, so both have the
+# same period and rising edge, and paths between them are synchronous.
+set shift_period 10000.0
+set shift_edges  [list 0.0 [expr {$shift_period / 2}]]
 
-create_clock -name clk      -period $core_period [get_ports clk]
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name clk      -period $shift_period -waveform $shift_edges [get_ports clk]
+create_clock -name ring_clk -period $shift_period -waveform $shift_edges [get_ports ring_clk]
 
 set_clock_uncertainty -setup  30 [get_clocks clk]
 set_clock_uncertainty -hold   10 [get_clocks clk]
@@ -96,14 +98,39 @@ set_output_delay {*}$ring_outside -min    0 $ring_outputs
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
-# Enable updates and status captures cross by request and acknowledge through
-# two-stage synchronizers, and the word stays stable while the request is up.
-# Each crossing is bounded to one core clock period, which keeps the word
-# settled before its synchronized request or acknowledge can sample it.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
+# Chain 8 passes from clk to ring_clk through its lockup latch, and that link
+# is timed like any other shift path. Only the functional crossings below are
+# asynchronous in function. Each keeps a bound of one shift period and loses
+# its hold check, because its synchronizer or qualifier absorbs any arrival.
+set request          [get_cells {crossing.request$*}]
+set request_sync     [get_pins {crossing.request_sync.first_stage*/D}]
+set acknowledge      [get_cells {crossing.acknowledge$*}]
+set acknowledge_sync [get_pins {crossing.acknowledge_sync.first_stage*/D}]
+set core_reset       [get_cells {resets.core_rst_n$*}]
+set core_reset_sync  [get_pins {crossing.ready_sync.first_stage*/D}]
+set command          [get_cells {crossing.update_enable* crossing.capture$*}]
+set wanted           [get_pins {enables.wanted*/D}]
+set frame_gates      [get_pins {enables.frame_gate.gate*/ENA}]
+set frame            [get_cells {enables.frame[*}]
+set ring_shifter     [get_pins {control_ring.ring[*/D}]
 
-# Hold has no meaning between asynchronous clocks, because the synchronizers
-# absorb any arrival time, so it is cut on both crossings.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Request into the core's synchronizer
+set_max_delay -ignore_clock_latency $shift_period -from $request -to $request_sync
+set_false_path -hold -from $request -to $request_sync
+
+# Acknowledge into the ring's synchronizer
+set_max_delay -ignore_clock_latency $shift_period -from $acknowledge -to $acknowledge_sync
+set_false_path -hold -from $acknowledge -to $acknowledge_sync
+
+# Core reset into the ring's synchronizer
+set_max_delay -ignore_clock_latency $shift_period -from $core_reset -to $core_reset_sync
+set_false_path -hold -from $core_reset -to $core_reset_sync
+
+# Command word into the enables and the status frame's clock gate, held
+# stable while the request is up
+set_max_delay -ignore_clock_latency $shift_period -from $command -to [concat $wanted $frame_gates]
+set_false_path -hold -from $command -to [concat $wanted $frame_gates]
+
+# Status frame into the ring, held stable until the next request
+set_max_delay -ignore_clock_latency $shift_period -from $frame -to $ring_shifter
+set_false_path -hold -from $frame -to $ring_shifter

@@ -75,9 +75,12 @@ top's own registers. The chains are stitched by the flow after placement. In
 the RTL they are not stitched, and every ``scan_out`` is driven low.
 
 In shift mode ``scan_en`` is 1, ``scan_in`` is sampled and ``scan_out``
-changes at the rising edge of ``clk``, and ``ring_clk`` must be pulsed with
-``clk`` at the same edge, because chain 8 ends in the ring clock's registers.
-Both resets are held high. Each scan flop inverts, so a chain inverts its
+changes at the rising edge of ``clk``. The tester drives ``clk`` and
+``ring_clk`` from one shift clock of 10 ns, rising together, because chain 8
+ends in the ring clock's registers. Chain 8 passes from ``clk`` to
+``ring_clk`` through a lockup latch (``scan_lockup_8``), which is open while
+``clk`` is low, so the link tolerates up to half a period of skew between
+the two clocks. Both resets are held high. Each scan flop inverts, so a chain inverts its
 data when it holds an odd number of flops. The chains of the final
 netlist are listed below.
 

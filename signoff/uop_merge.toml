@@ -38,6 +38,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_8"]
+reason = "lockup latch of chain 8 where it passes from clk to ring_clk, open while clk is low, so that the shift link holds for any skew between the two clock trees up to half a period"
+
 # Crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
@@ -71,7 +76,7 @@ reason = "the status frame is held stable by the core until the next request, an
 scheme = "other"
 from   = ["*"]
 to     = ["scan_out"]
-reason = "chain 8 ends on a ring clock register, and scan_out is read by the tester in shift mode alone, where both clocks are pulsed at the same edge; in functional mode its value is not used"
+reason = "chain 8 ends on a ring clock register, and scan_out is read by the tester in shift mode alone, where both clocks come from one shift clock and the path is timed as synchronous; in functional mode its value is not used"
 
 # Die fixed at RTL freeze
 [[goal]]

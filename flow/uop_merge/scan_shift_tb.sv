@@ -20,11 +20,17 @@ module scan_shift_tb;
   int inverted [Chains];
   bit known [Chains];
 
+  // The ring clock lags the core clock by more than the two trees can differ,
+  // so chain 8 shifts right only through its lockup latch.
+  localparam real RingLag = 1.0;
+
   logic       clk = 1'b0;
+  logic       ring_clk;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
 
-  // Both clocks come from the tester and are pulsed together in shift.
+  assign #(RingLag) ring_clk = clk;
+
   uop_merge dut (
     .clk          (clk),
     .rst_n        (1'b1),
@@ -67,7 +73,7 @@ module scan_shift_tb;
     .flush_valid  (1'b0),
     .flush_seq    ('0),
     .flush_slot   ('0),
-    .ring_clk     (clk),
+    .ring_clk     (ring_clk),
     .ring_rst_n   (1'b1),
     .ring_si      (1'b0),
     .ring_so      (),

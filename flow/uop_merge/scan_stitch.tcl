@@ -2,10 +2,9 @@
 # scan_stitch.tcl -- the top's own scan chain, stitched by placement
 # ============================================================================
 # Chain 8 holds every scan flop of the top. The core clock's flops come first
-# and the ring clock's last, so the chain changes clock once. Its launch there
-# is the core clock, whose tree is the later one, so the link keeps hold when
-# the tester pulses both clocks together. Within a clock, flops are taken in
-# bands of ten rows, west to east and back.
+# and the ring clock's last, so the chain changes clock once, through a lockup
+# latch. Within a clock, flops are taken in bands of ten rows, west to east
+# and back.
 
 set block  [ord::get_db_block]
 set band   [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -53,6 +52,7 @@ foreach flop [$block getInsts] {
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
   lappend flops($clock) [list $row $key $flop]
+  set clock_of([$flop getName]) $clock
 }
 
 set ordered {}
@@ -87,7 +87,47 @@ if {[$scan_in getNet] eq "NULL"} {
 }
 set previous [$scan_in getNet]
 
+# Lockup of an earlier stitch
+set lockup_name scan_lockup_$chain
+set lockup [$block findInst $lockup_name]
+if {$lockup ne "NULL"} {
+  set output [[$lockup findITerm Q] getNet]
+  odb::dbInst_destroy $lockup
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+}
+
+# The link from the core clock to the ring clock passes a DLLx1 on the last
+# core flop's clock net. The latch is open while that clock is low, so its bit
+# reaches the ring flop half a period before the rising edge and stays until
+# the falling edge after it. The link then keeps setup and hold for any skew
+# between the two trees up to half a period.
+set lockup NULL
+set previous_flop NULL
 foreach flop $ordered {
+  if {$previous_flop ne "NULL" && $clock_of([$flop getName]) ne $clock_of([$previous_flop getName])} {
+    if {$lockup ne "NULL" || $clock_of([$previous_flop getName]) ne "clk"} {
+      utl::error FLW 7046 "scan_stitch: the chain changes clock again at [$flop getName]"
+    }
+    regexp {_ASAP7_75t_\w+$} [[$previous_flop getMaster] getName] flavour
+    set master [[ord::get_db] findMaster DLLx1$flavour]
+    if {$master eq "NULL"} {
+      utl::error FLW 7047 "scan_stitch: no DLLx1$flavour in the libraries"
+    }
+    set lockup [odb::dbInst_create $block $master $lockup_name]
+    [$lockup findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+    [$lockup findITerm D] connect $previous
+    set previous [odb::dbNet_create $block ${lockup_name}_out]
+    [$lockup findITerm Q] connect $previous
+
+    lassign [$previous_flop getLocation] from_x from_y
+    lassign [$flop getLocation] to_x to_y
+    $lockup setLocation [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
+    $lockup setPlacementStatus PLACED
+  }
+  set previous_flop $flop
+
   set shift_in [$flop findITerm SI]
   if {[$shift_in getNet] ne "NULL"} {
     $shift_in disconnect
@@ -115,10 +155,13 @@ if {$constant ne "NULL"} {
   }
 }
 $scan_out connect $previous
+global_connect
 
 # ----------------------------------------------------------------------------
 # Report for the shift simulation
 # ----------------------------------------------------------------------------
+# The lockup passes its bit upright within the same shift cycle, so length
+# and polarity count the flops alone.
 set length [llength $ordered]
 set report [open $::env(REPORTS_DIR)/scan_chain.txt w]
 puts $report "chain        scan_in\[$chain\] -> scan_out\[$chain\]"
@@ -127,6 +170,10 @@ puts $report "inverted     [expr {$length % 2 ? "yes" : "no"}]"
 foreach clock $clocks {
   puts $report [format "%-12s %d" $clock [llength $flops($clock)]]
 }
+if {$lockup ne "NULL"} {
+  puts $report "lockup       [$lockup getName] ([[$lockup getMaster] getName]) on [[[$lockup findITerm CLK] getNet] getName]"
+}
 close $report
 utl::info FLW 7045 "scan_stitch: $length flops from scan_in\[$chain\] to scan_out\[$chain\],\
-  [join [lmap clock $clocks {format "%d on %s" [llength $flops($clock)] $clock}] {, }]"
+  [join [lmap clock $clocks {format "%d on %s" [llength $flops($clock)] $clock}] {, }],\
+  [expr {$lockup ne "NULL" ? "lockup [$lockup getName]" : "no lockup"}]"
