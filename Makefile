@@ -7,7 +7,8 @@ CORES      ?= 8
 SIGNOFF    ?= signoff
 CI_OUT     := build/ci
 
-.PHONY: test bench mutants model early flow-ci check-floorplan signoff levels checks clean
+.PHONY: test bench mutants model early flow-ci check-floorplan signoff levels queue-level top-level \
+        queue-signoff top-signoff views checks clean
 
 # CI test command
 test: bench flow-ci check-floorplan early
@@ -37,15 +38,31 @@ early:
 	$(SIGNOFF) run signoff/uop_queue.toml -j $(CORES) --early build/uop_queue/early.odb --out $(CI_OUT)/early_uop_queue
 	$(SIGNOFF) run signoff/uop_merge.toml -j $(CORES) --early build/uop_merge/early.v --out $(CI_OUT)/early_uop_merge
 
-# Whole rebuild and sign-off of both levels, then the project's own checks
-signoff: levels
-	$(SIGNOFF) run signoff/uop_queue.toml -j $(CORES)
-	$(SIGNOFF) run signoff/uop_merge.toml -j $(CORES)
-	$(MAKE) -k -C checks all
+# Whole rebuild and sign-off of both levels, then the project's own checks.
+# The partition's sign-off runs beside the top's flow, and the top's waits
+# for it, since it reads the partition's verdict. The flow's own targets are
+# serial, so each sub-make gets -j1.
+signoff:
+	$(MAKE) -j2 top-signoff
+	$(MAKE) -j1 -k -C checks all
 
-levels:
-	$(MAKE) -C flow uop_queue-views uop_queue-scan-check uop_queue-clock-check
-	$(MAKE) -C flow uop_merge-eco uop_merge-tap-check uop_merge-scan-check
+levels: top-level
+
+queue-level:
+	$(MAKE) -j1 -C flow uop_queue-views uop_queue-scan-check uop_queue-clock-check
+
+top-level: queue-level
+	$(MAKE) -j1 -C flow uop_merge-eco uop_merge-tap-check uop_merge-scan-check
+
+queue-signoff: queue-level
+	$(SIGNOFF) run signoff/uop_queue.toml -j $(CORES)
+
+top-signoff: top-level queue-signoff
+	$(SIGNOFF) run signoff/uop_merge.toml -j $(CORES)
+
+# Hand-off views of both levels from their final databases, with manifest
+views:
+	$(MAKE) -C flow/views views
 
 checks:
 	$(MAKE) -k -C checks all
