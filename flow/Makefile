@@ -37,7 +37,7 @@ QUEUE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  WORK_HOME=$(QUEUE_WORK) NUM_CORES=$(QUEUE_CORES) \
                  DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
 
-QUEUE_PLACE_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,floorplan.tcl pins.tcl pdn.tcl global_place.tcl port_buffers.tcl place.tcl) \
+QUEUE_PLACE_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,floorplan.tcl pins.tcl pdn.tcl global_place.tcl port_buffers.tcl place.tcl detail_place.tcl) \
                      $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl
 QUEUE_CLOCK_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,clock_tree.tcl clock_groups.tcl clock_repair.tcl)
 

@@ -74,6 +74,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY         = 0.65
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
