@@ -36,14 +36,20 @@ PART_SPEF_FF ?= $(PART_SIGNOFF)/parasitics/FF.spef
 PART_ODB     ?= $(PART_SIGNOFF)/layout/final.odb
 PART_IR      ?= $(PART_SIGNOFF)/ir
 
+# The partition's Liberty views, as the top's sign-off run reads them
+PART_VIEWS   ?= build/uop_queue/views
+PART_LIB_SS  ?= $(PART_VIEWS)/uop_queue_slow.lib
+PART_LIB_FF  ?= $(PART_VIEWS)/uop_queue_fast.lib
+
 SDC_func     ?= constraints/uop_merge.func.sdc
 SDC_shift    ?= constraints/uop_merge.shift.sdc
 RTL_DIR      ?= rtl
 
 .PHONY: all flat-timing clock-tree cell-share ir-sum latency four-state boundary-table \
-        partition-wells top-parasitics faults clean
+        tap-hold-table partition-wells top-parasitics faults clean
 
-all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table partition-wells
+all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table tap-hold-table \
+     partition-wells
 
 # ----------------------------------------------------------------------------
 # Flat timing, both modes at SS and FF, one session each
@@ -54,14 +60,42 @@ all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table 
 # The functional constraints hold scan_en low only under SIGNOFF_MODE.
 flat_inputs = TOP_NETLIST=$(call root_path,$(TOP_NETLIST)) PART_NETLIST=$(call root_path,$(PART_NETLIST)) \
               TOP_SPEF=$(call root_path,$(TOP_SPEF_$(1))) PART_SPEF=$(call root_path,$(PART_SPEF_$(1))) \
-              CHECK_CORNER=$(1) SIGNOFF_MODE=func
+              SEQ_LIB_DIR=$(SEQ_LIB_DIR) CHECK_CORNER=$(1) SIGNOFF_MODE=func
+
+# Run-time copies of the kit's sequential views without the when condition
+# of the clock gates' CLK to GCLK arc, under which OpenSTA passes no rising
+# edge while SE is held at 1 (see flat_design.tcl)
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SEQ_LIB_DIR  = $(OUT)/liberty
+SEQ_LIBS     = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+GATE_WHEN   := when : "(ENA) + (!ENA * SE)";
+
+$(SEQ_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	grep -qF '$(GATE_WHEN)' $<
+	grep -vF '$(GATE_WHEN)' $< > $@.part
+	mv $@.part $@
+
+# A target stem such as func-SS gives the mode and the corner
+mode_of   = $(word 1,$(subst -, ,$(1)))
+corner_of = $(word 2,$(subst -, ,$(1)))
 
 flat-timing: flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
 
-flat-timing-%:
+# The top with the partitions as their views is timed first, in a session
+# of its own, and the flat session sets each class of boundary path against
+# those figures.
+flat-timing-%: $(SEQ_LIBS)
 	mkdir -p $(OUT)/flat_timing
-	$(call flat_inputs,$(word 2,$(subst -, ,$*))) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) \
-	    CHECK_SDC=$(call root_path,$(SDC_$(word 1,$(subst -, ,$*)))) CHECK_REPORT=$(OUT)/flat_timing/$*.rpt \
+	rm -f $(OUT)/flat_timing/$*.views.tsv
+	TOP_NETLIST=$(call root_path,$(TOP_NETLIST)) TOP_SPEF=$(call root_path,$(TOP_SPEF_$(call corner_of,$*))) \
+	    SEQ_LIB_DIR=$(SEQ_LIB_DIR) PART_LIB=$(call root_path,$(PART_LIB_$(call corner_of,$*))) \
+	    CHECK_CORNER=$(call corner_of,$*) SIGNOFF_MODE=$(call mode_of,$*) \
+	    CHECK_SDC=$(call root_path,$(SDC_$(call mode_of,$*))) CHECK_VIEWS=$(OUT)/flat_timing/$*.views.tsv \
+	    sta -no_splash -exit $(CHECKS_DIR)/views_timing.tcl 2>&1 | tee $(OUT)/flat_timing/$*.views.log
+	$(call flat_inputs,$(call corner_of,$*)) SIGNOFF_MODE=$(call mode_of,$*) \
+	    CHECK_SDC=$(call root_path,$(SDC_$(call mode_of,$*))) CHECK_VIEWS=$(OUT)/flat_timing/$*.views.tsv \
+	    CHECK_REPORT=$(OUT)/flat_timing/$*.rpt \
 	    sta -no_splash -exit $(CHECKS_DIR)/flat_timing.tcl 2>&1 | tee $(OUT)/flat_timing/$*.log
 
 # ----------------------------------------------------------------------------
@@ -70,7 +104,7 @@ flat-timing-%:
 
 clock-tree: clock-tree-SS clock-tree-FF
 
-clock-tree-%:
+clock-tree-%: $(SEQ_LIBS)
 	mkdir -p $(OUT)/clock_tree
 	$(call flat_inputs,$*) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_TAPS=$(OUT)/clock_tree/taps_$*.tsv \
 	    sta -no_splash -exit $(CHECKS_DIR)/clock_tree.tcl 2>&1 | tee $(OUT)/clock_tree/$*.log
@@ -130,11 +164,33 @@ four-state:
 # The tap arrivals are those that clock-tree wrote at SS and FF.
 TAPS_DIR ?= $(OUT)/clock_tree
 
-boundary-table:
+boundary-table: $(SEQ_LIBS)
 	mkdir -p $(OUT)/boundary_table
 	$(call flat_inputs,FF) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_OUT=$(OUT)/boundary_table \
 	    TAPS_SS=$(TAPS_DIR)/taps_SS.tsv TAPS_FF=$(TAPS_DIR)/taps_FF.tsv \
 	    sta -no_splash -exit $(CHECKS_DIR)/boundary_table.tcl 2>&1 | tee $(OUT)/boundary_table/boundary_table.log
+
+# ----------------------------------------------------------------------------
+# Tap arrivals and boundary hold per class and copy, as a table
+# ----------------------------------------------------------------------------
+
+# Three flat sessions: taps at func SS, then hold, paths between partitions
+# and taps at shift FF and func FF. The last one writes the table from the
+# figures of all three.
+TAP_HOLD_DIR  = $(OUT)/tap_hold_table
+TAP_HOLD_RST ?= $(TAP_HOLD_DIR)/tap_hold_table.rst
+
+tap-hold-table: $(SEQ_LIBS)
+	mkdir -p $(TAP_HOLD_DIR)
+	rm -f $(TAP_HOLD_DIR)/*.tsv
+	$(call flat_inputs,SS) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_OUT=$(TAP_HOLD_DIR) \
+	    sta -no_splash -exit $(CHECKS_DIR)/tap_hold_table.tcl 2>&1 | tee $(TAP_HOLD_DIR)/func-SS.log
+	$(call flat_inputs,FF) SIGNOFF_MODE=shift CHECK_SDC=$(call root_path,$(SDC_shift)) CHECK_OUT=$(TAP_HOLD_DIR) \
+	    sta -no_splash -exit $(CHECKS_DIR)/tap_hold_table.tcl 2>&1 | tee $(TAP_HOLD_DIR)/shift-FF.log
+	$(call flat_inputs,FF) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_OUT=$(TAP_HOLD_DIR) \
+	    TABLE_INPUTS="$(TAP_HOLD_DIR)/func-SS.tsv $(TAP_HOLD_DIR)/shift-FF.tsv" \
+	    TABLE_RST=$(call root_path,$(TAP_HOLD_RST)) \
+	    sta -no_splash -exit $(CHECKS_DIR)/tap_hold_table.tcl 2>&1 | tee $(TAP_HOLD_DIR)/func-FF.log
 
 # ----------------------------------------------------------------------------
 # Top before its sign-off run
@@ -166,8 +222,8 @@ expect_fail = if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/Makefile $(1); th
                   echo "PASS $@: the check failed on its bad input"; \
               fi
 
-FAULTS := fault-missing-input fault-flat-timing fault-clock-tree fault-cell-share fault-ir-sum \
-          fault-latency fault-four-state fault-boundary-table fault-partition-wells
+FAULTS := fault-missing-input fault-flat-timing fault-views fault-clock-tree fault-cell-share fault-ir-sum \
+          fault-latency fault-four-state fault-boundary-table fault-tap-hold-table fault-partition-wells
 
 .PHONY: $(FAULTS)
 
@@ -183,6 +239,10 @@ fault-flat-timing:
 	sed 's/^set core_period .*/set core_period 600.0/' $(call root_path,$(SDC_func)) > $(FAULT)/short_period.sdc
 	grep -q "^set core_period 600.0" $(FAULT)/short_period.sdc
 	$(call expect_fail,flat-timing-func-SS SDC_func=$(FAULT)/short_period.sdc OUT=$(FAULT)/out)
+
+# A partition view that is not there
+fault-views:
+	$(call expect_fail,flat-timing-func-FF PART_LIB_FF=$(FAULT)/absent.lib OUT=$(FAULT)/out)
 
 # 20 kohm into the tap of partition 5
 fault-clock-tree:
@@ -228,6 +288,21 @@ fault-boundary-table:
 	grep -q "^set_clock_uncertainty -hold 300" $(FAULT)/hold_uncertainty.sdc
 	$(call expect_fail,boundary-table SDC_func=$(FAULT)/hold_uncertainty.sdc TAPS_DIR=$(TAPS_DIR) OUT=$(FAULT)/out)
 
+# Figures of the SS session with their tap rows cut out
+fault-tap-hold-table:
+	mkdir -p $(FAULT)/tap_hold_cut
+	test -s $(TAP_HOLD_DIR)/func-SS.tsv -a -s $(TAP_HOLD_DIR)/shift-FF.tsv
+	grep -v "^tap" $(TAP_HOLD_DIR)/func-SS.tsv > $(FAULT)/tap_hold_cut/func-SS.tsv
+	! grep -q "^tap" $(FAULT)/tap_hold_cut/func-SS.tsv
+	if $(call flat_inputs,FF) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_OUT=$(FAULT)/tap_hold_cut \
+	       TABLE_INPUTS="$(FAULT)/tap_hold_cut/func-SS.tsv $(TAP_HOLD_DIR)/shift-FF.tsv" \
+	       TABLE_RST=$(FAULT)/tap_hold_cut/tap_hold_table.rst \
+	       sta -no_splash -exit $(CHECKS_DIR)/tap_hold_table.tcl; then \
+	    echo "FAIL $@: the check passed on a bad input"; exit 1; \
+	else \
+	    echo "PASS $@: the check failed on its bad input"; \
+	fi
+
 # An untapped well in the spine, among the places that the top's run lists
 fault-partition-wells:
 	rm -rf $(FAULT)/wells_top
@@ -242,5 +317,6 @@ fault-partition-wells:
 	$(call expect_fail,partition-wells TOP_SIGNOFF=$(FAULT)/wells_top OUT=$(FAULT)/out)
 
 clean:
-	rm -rf $(OUT)/flat_timing $(OUT)/clock_tree $(OUT)/cell_share $(OUT)/ir_sum $(OUT)/latency \
-	       $(OUT)/four_state $(OUT)/boundary_table $(OUT)/partition_wells $(OUT)/top_parasitics $(FAULT)
+	rm -rf $(OUT)/liberty $(OUT)/flat_timing $(OUT)/clock_tree $(OUT)/cell_share $(OUT)/ir_sum $(OUT)/latency \
+	       $(OUT)/four_state $(OUT)/boundary_table $(OUT)/tap_hold_table $(OUT)/partition_wells \
+	       $(OUT)/top_parasitics $(FAULT)

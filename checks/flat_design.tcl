@@ -2,7 +2,7 @@
 # flat_design.tcl -- both levels linked flat with extracted parasitics
 # ============================================================================
 # Sourced by the flat checks in sta. Reads CHECK_CORNER (SS or FF),
-# CHECK_SDC, TOP_NETLIST, PART_NETLIST, TOP_SPEF and PART_SPEF.
+# CHECK_SDC, TOP_NETLIST, PART_NETLIST, TOP_SPEF, PART_SPEF and SEQ_LIB_DIR.
 
 suppress_msg 1212 198
 
@@ -19,7 +19,7 @@ proc picoseconds {seconds} {
 # Inputs
 # ----------------------------------------------------------------------------
 
-foreach name {CHECK_CORNER CHECK_SDC TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF} {
+foreach name {CHECK_CORNER CHECK_SDC TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SEQ_LIB_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -38,15 +38,25 @@ if {$corner ni {SS FF}} {
 # Libraries of the corner
 # ----------------------------------------------------------------------------
 
-# The banks have a typical view only, which serves every corner.
+# The kit's clock gates carry a when condition on their CLK to GCLK arc,
+# under which OpenSTA passes no rising edge while SE is held at 1, so the
+# registers behind them would go untimed in shift mode. The sequential
+# views are read from SEQ_LIB_DIR, where the Makefile puts copies without
+# that condition.
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
     foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                      SEQ_${vt}_${corner}_nldm_220123.lib] {
+                      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
         read_liberty $kit/asap7sc7p5t_$name
     }
+    set sequential $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    if {![file readable $sequential]} {
+        fail "no sequential view at $sequential"
+    }
+    read_liberty $sequential
 }
+
+# The banks have a typical view only, which serves every corner.
 read_liberty $kit/fakeregfile_64x64.lib
 
 # ----------------------------------------------------------------------------
