@@ -142,7 +142,29 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Slots 0 to 3 below the flush and credit ports and slots 4 to 7 above them,
 # spread evenly over every other M4 and M6 track of the spine's east end.
-set east_order {}
+# The scan ports of partitions 2, 3, 6 and 7 join them, below the slots for
+# the south row and above them for the north row, because from the west
+# edge their wires ran up to 400 um, and scan_out[7] missed setup by 44 ps.
+set east_scan_south {}
+set east_scan_north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "uop_queue"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < ([$die xMin] + [$die xMax]) / 2} continue
+  foreach pin_name {scan_in scan_out} {
+    set bterms [[[$inst findITerm $pin_name] getNet] getBTerms]
+    if {[llength $bterms] != 1} {
+      utl::error FLW 7014 "[$inst getName]/$pin_name reaches [llength $bterms] ports"
+    }
+    if {[$box yMin] >= $middle} {
+      lappend east_scan_north [[lindex $bterms 0] getName]
+    } else {
+      lappend east_scan_south [[lindex $bterms 0] getName]
+    }
+  }
+}
+
+set east_order [lsort -dictionary $east_scan_south]
 for {set slot 0} {$slot < 8} {incr slot} {
   if {$slot == 4} {
     lappend east_order {*}[port_names ren_credit*] {*}[port_names flush_*]
@@ -151,6 +173,8 @@ for {set slot 0} {$slot < 8} {incr slot} {
   for {set bit 0} {$bit < 14} {incr bit} { lappend east_order "ren_tag\[[expr {14 * $slot + $bit}]\]" }
   for {set bit 0} {$bit < 64} {incr bit} { lappend east_order "ren_uop\[[expr {64 * $slot + $bit}]\]" }
 }
+
+lappend east_order {*}[lsort -dictionary $east_scan_north]
 
 set band [odb::new_Rect [expr {[$die xMax] - $depth}] $spine_low [$die xMax] $spine_high]
 set slots {}
@@ -177,9 +201,15 @@ foreach name $east_order {
 # Clock, reset, ring and scan ports
 # ----------------------------------------------------------------------------
 # The clock enters at the spine's centre line, where the H-tree trunk starts.
-set west_order [port_names scan_in*]
+# The scan ports of partitions 0, 1, 4 and 5 and of chain 8 stay here.
+set west_order {}
+foreach name [port_names scan_in*] {
+  if {$name ni $east_order} { lappend west_order $name }
+}
 lappend west_order scan_en rst_n clk ring_clk ring_rst_n ring_si ring_shift ring_capture ring_update ring_so
-lappend west_order {*}[port_names scan_out*]
+foreach name [port_names scan_out*] {
+  if {$name ni $east_order} { lappend west_order $name }
+}
 
 set band [odb::new_Rect [$die xMin] $spine_low [expr {[$die xMin] + $depth}] $spine_high]
 set tracks [free_tracks M4 $spine_low $spine_high $band]
