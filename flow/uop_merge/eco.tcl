@@ -51,10 +51,43 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # (SLEW_MARGIN, 50%), and the ECO repairs only those near the limit.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 
-if {$setup_before < $setup_margin || $hold_before < 0 || $slew_before > 0} {
+# Clock pins over the clock slew limit
+# Sign-off holds every clock pin to 60 ps of slew at TT. This session has no
+# TT view, so the limit is applied at SS, the slower corner. In the release
+# build's first ECO two status-frame registers read 63.3 and 62.4 ps at TT
+# (72.1 and 71.2 ps here), 42 um from their BUFx8 leaf buffer, and the next
+# clock pin read 52.5 ps here.
+set clock_slew_limit 60.0
+proc clock_slew_misses {limit} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver ne ""} { dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1 }
+    }
+    return [dict keys $drivers]
+}
+set clock_drivers [clock_slew_misses $clock_slew_limit]
+utl::info FLW 756 "eco: [llength $clock_drivers] clock drivers with a pin over $clock_slew_limit ps"
+
+if {$setup_before < $setup_margin || $hold_before < 0 || $slew_before > 0 || [llength $clock_drivers] > 0} {
     remove_fillers
     set_dont_use $::env(DONT_USE_CELLS)
     global_route -start_incremental
+
+    # Each such driver goes one size up, BUFx8 to BUFx12f to BUFx16f.
+    set sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    foreach inst $clock_drivers {
+        set name  [$inst getName]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            utl::warn FLW 757 "eco: clock driver $name ([[$inst getMaster] getName]) has no larger size here"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        utl::info FLW 758 "eco: clock driver $name now [lindex $sizes [expr {$index + 1}]]"
+    }
     if {$slew_before > 0} {
         repair_design -slew_margin $slew_margin
         utl::info FLW 755 "eco: [sta::max_slew_violation_count] slew misses after slew repair"
@@ -119,6 +152,7 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+utl::info FLW 759 "eco: [llength [clock_slew_misses $clock_slew_limit]] clock drivers left with a pin over $clock_slew_limit ps"
 utl::info FLW 754 [format "eco: end, setup %.1f ps, hold %.1f ps, %d slew misses" \
                        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
                        [sta::max_slew_violation_count]]
