@@ -26,6 +26,12 @@ foreach corner $::env(CORNERS) {
 }
 file mkdir $::env(ECO_RESULTS)
 
+# The partition's timing view gives its input pins no slew limit, so the
+# top's repair left grant nets reaching partition 4 at up to 434 ps, seen
+# only flat. The cells' own limit is set on the whole design here, which
+# holds the nets into the partitions to it as well.
+set_max_transition 320 [current_design]
+
 set block [ord::get_db_block]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
