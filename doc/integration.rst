@@ -15,52 +15,64 @@ on the control ring's ``ring_clk`` at 100 MHz. Its ports and transfer rules
 are given in *Micro-op merge unit: interface*, which is normative. These
 notes give what core integration needs beyond them.
 
-Each measured figure below names its run. The runs are these.
+Every measured figure below comes from the release 1.0 build (run
+2026-12-24-release-1.0), which built both levels from a fresh clone. Its
+levels were built from the commits below.
 
-======================  =========================================  ==============
-run                     run record                                 built from
-======================  =========================================  ==============
-fifth top pass          2026-12-24-uop_merge-full-pass, section 3  commit e667258
-partition sign-off      2026-12-24-uop_queue-signoff               commit 7cb514f
-======================  =========================================  ==============
-
-The fifth top pass is an ECO on the fourth pass's routed top, with the
-partition of the partition sign-off run placed eight times. Its sign-off ends
-in SIGNOFF OPEN, so the unit is not signed off (section 8).
+=========  ==============  ====================================================
+level      commit          note
+=========  ==============  ====================================================
+top        320857d         ECO included
+partition  5d8b299         flow inputs identical to those at 320857d
+=========  ==============  ====================================================
 
 1. Hand-off views
 =================
 
-``make views`` builds every view below into ``build/handoff/`` from the last
-routed database of each level, after its ECO. It writes a manifest of the
-files, which is committed in ``runs/`` as the run record of that hand-off.
-The views are listed below.
+``make views`` writes the hand-off views of both levels into
+``build/handoff/``, from the final database of each level after its ECO.
+Each view is read back once by the tool that consumes it. The files are
+listed below.
 
-==============  ===============  =============================================
-view            levels           content
-==============  ===============  =============================================
-GDS             top, partition   final layout, the top's holding the
-                                 partitions' layout, with the banks as
-                                 ``fakeregfile_64x64`` abstracts
-LEF             top, partition   abstract with pins and obstructions
-Liberty         top, partition   timing model at SS, TT and FF, each corner
-                                 written in a session of its own
-netlist         top, partition   final Verilog, with the scan chains stitched
-SPEF            top, partition   extracted parasitics at SS, TT and FF
-SDC             top, partition   one file for each mode (``func``,
-                                 ``shift``), standalone, with the clock
-                                 reference latency of each corner written as
-                                 numbers (section 2)
-budgets         partition        *Micro-op merge unit: partition budgets*
-H-tree script   top              ``flow/uop_merge/clock_tree.tcl`` and
-                                 ``flow/uop_merge/clock_repair.tcl``, which
-                                 ``make`` runs to rebuild the tree
-==============  ===============  =============================================
+=================================  ==========  =========================================
+file                               levels      content
+=================================  ==========  =========================================
+``<level>.gds``                    both        final layout, the top's holding the
+                                               partitions' layout, with the banks as
+                                               ``fakeregfile_64x64`` abstracts
+``<level>.lef``                    both        abstract with pins and obstructions
+``<level>_<corner>.lib``           both        timing model at ``slow``, ``typical``
+                                               and ``fast``, each corner written in a
+                                               session of its own
+``<level>.v``                      both        final netlist, with the scan chains
+                                               stitched
+``<level>_<corner>.spef``          both        extracted parasitics for each corner
+``<level>.<mode>.<corner>.sdc``    both        standalone constraints, one file for
+                                               each mode (``func``, ``shift``) and
+                                               corner, with the clock reference
+                                               latency of that corner written as
+                                               numbers (section 2)
+``budgets.rst``                    partition   *Micro-op merge unit: partition
+                                               budgets*
+``uop_queue.port_delays.rst``      partition   port delays of each mode, as the
+                                               partition's constraints carry them
+``uop_merge.clock_tree.tcl``       top         H-tree script, a copy of
+                                               ``flow/uop_merge/clock_tree.tcl``
+``uop_merge.clock_repair.tcl``     top         clock repair script, a copy of
+                                               ``flow/uop_merge/clock_repair.tcl``
+``uop_merge.clock_tree.rst``       top         the make targets that rebuild the tree
+                                               and the views that rest on it
+``MANIFEST.rst``                   both        commit and databases, size and SHA-256
+                                               of every file, clock arrivals and
+                                               read-back results
+=================================  ==========  =========================================
 
-The project's own constraints find the register nearest the mean clock
-arrival when they are read, through the sign-off command's SDC library. The
-hand-off SDC reads no other file and carries the latencies of section 2 in
-its place.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+are identical. The project's own constraints find the register nearest the
+mean clock arrival when they are read, through the sign-off command's SDC
+library. The hand-off SDC reads no other file and carries the latencies of
+section 2 in its place. Its header names the register nearest the mean, with
+that register's early and late arrival.
 
 The banks have a typical-only timing model. Their paths in the Liberty views,
 and their share of the power and IR drop, are estimates.
@@ -71,25 +83,35 @@ and their share of the power and IR drop, are estimates.
 The port budgets of the unit count from the mean clock arrival at its
 registers, not from the clock pin (*Micro-op merge unit: specification*,
 section 7.3). Each register's arrival is taken midway between its early and
-late arrival under the 5% OCV derate, and the mean is taken over the top's
-own registers of that clock, whose local trees are built to clock them
-together with the partitions' registers. The table gives this reference
-latency at each corner, with the distance of the farthest port register
-from it.
+late arrival under the 5% OCV derate, and the mean is taken over the
+registers of that clock at the level concerned. At the top these are the
+top's own registers, whose local trees are built to clock them together with
+the partitions' registers. The table gives this reference latency in each
+corner, as ``make views`` measured it on the final database and SPEF of the
+release 1.0 build (run 2026-12-24-release-1.0). The two modes give the same
+figures.
 
-============  ======  =================  ===========================  ==============
-clock         corner  reference latency  farthest port register       run
-============  ======  =================  ===========================  ==============
-``clk``       SS      370.8 ps           16.7 ps (654 registers)      fifth top pass
-``clk``       TT      280.9 ps           13.5 ps                      fifth top pass
-``clk``       FF      229.5 ps           13.3 ps                      fifth top pass
-``ring_clk``  SS      321.2 ps           26.2 ps (6 registers)        fifth top pass
-``ring_clk``  TT      225.8 ps           26.1 ps                      fifth top pass
-``ring_clk``  FF      175.2 ps           27.4 ps                      fifth top pass
-============  ======  =================  ===========================  ==============
+=========  ============  ========  ========  ========
+level      clock         SS        TT        FF
+=========  ============  ========  ========  ========
+top        ``clk``       366.6 ps  277.2 ps  226.0 ps
+top        ``ring_clk``  323.8 ps  227.8 ps  176.8 ps
+partition  ``clk``       195.6 ps  139.9 ps  108.4 ps
+=========  ============  ========  ========  ========
+
+The partition's figure counts from its tap and applies to its own hand-off
+views only. The unit's ports are timed against the top's figures.
 
 Sign-off requires every port register to lie within 5% of the period of
-the mean (53.6 ps on ``clk``, 500 ps on ``ring_clk``).
+the mean (53.6 ps on ``clk``, 500 ps on ``ring_clk``). The farthest port
+register of the top in the sign-off of the same build is given below.
+
+============  ========  ========  ========  ===============
+clock         SS        TT        FF        port registers
+============  ========  ========  ========  ===============
+``clk``       16.7 ps   10.5 ps   8.1 ps    654
+``ring_clk``  26.9 ps   25.6 ps   26.3 ps   6 (7 in shift)
+============  ========  ========  ========  ===============
 
 The core's clock tree must balance the unit's ``clk`` pin as a sink with its
 own insertion delay equal to the reference latency of the corner, so that
@@ -97,7 +119,7 @@ own insertion delay equal to the reference latency of the corner, so that
 clusters, rename and the branch unit (*Micro-op merge unit: design review*,
 R2-5). ``ring_clk`` is balanced against the ring's neighbours in the same
 way. A tree balanced to the pin instead clocks the unit's registers about
-371 ps late at SS. Every input then loses about that much hold slack, and
+367 ps late at SS. Every input then loses about that much hold slack, and
 every output as much setup slack.
 
 Any difference left between the two at one corner is skew on every port
@@ -105,22 +127,20 @@ path. A neighbour clocked late costs setup on the inputs and hold on the
 outputs, and one clocked early does the reverse. All minimum port delays are
 0, so the hold side has no margin in the budgets.
 
-The tree behind the pin is summarized below, from the project's flat clock
-check across both levels.
+The reference latency comes from timing the top through the partition's
+views. The tree behind the pin is summarized below, from the project's flat
+clock check across both levels in the same build. That check runs at SS and
+FF only, so the tree has no TT figure.
 
-====================================  =================  =================  ==============
-figure                                SS                 FF                 run
-====================================  =================  =================  ==============
-tap arrival, late, 8 taps             230.7 to 233.3 ps  152.9 to 156.2 ps  fifth top pass
-tap spread                            2.6 ps             3.3 ps             fifth top pass
-partition tree, tap to registers      212.9 ps           125.9 ps           fifth top pass
-insertion, latest register            464.2 ps           291.7 ps           fifth top pass
-skew across both levels               85.5 ps            59.4 ps            fifth top pass
-====================================  =================  =================  ==============
-
-The reference latency comes from sign-off's timing of the top through the
-partition's views. The flat clock check runs at SS and FF only, so the tree
-has no TT figure.
+====================================  =================  =================
+figure                                SS                 FF
+====================================  =================  =================
+tap arrival, late, 8 taps             224.8 to 228.4 ps  148.8 to 152.1 ps
+tap spread                            3.6 ps             3.3 ps
+partition tree, tap to registers      213.4 ps           127.8 ps
+insertion, latest register            454.6 ps           287.9 ps
+skew across both levels               80.4 ps            62.9 ps
+====================================  =================  =================
 
 3. Resets and neighbouring units
 ================================
@@ -178,7 +198,8 @@ taken from ring cycle 3.
 The testbench's ``reset_traffic`` and ``reset_handshake`` runs check these
 rules, at the minimum reset lengths among others, and its ``credits`` run
 checks the largest rename pool. All ten runs passed on the RTL and on the
-final netlist in the sign-off of the fifth top pass.
+final netlist in the top's sign-off of the release 1.0 build (run
+2026-12-24-release-1.0).
 
 3.3 Flush
 ---------
@@ -197,57 +218,79 @@ interface*, section 5).
 The top's ports are placed by ``flow/uop_merge/pins.tcl`` from the
 floorplan. Each decode port stands on the die edge over the partition pin
 that it drives, on that pin's layer. The rename and flush ports spread over
-alternate M4 and M6 tracks of the spine's east end, and the clock, resets,
-ring and scan ports stand at 1 um steps on M4 around the spine's centre line
-at the west end, where the H-tree starts. Each port is a pin of its layer's
-width and four widths long, inside the die and touching its edge.
-Coordinates are measured from the die's south-west corner.
+alternate M4 and M6 tracks of the spine's east end, and the scan ports of
+partitions 2, 3, 6 and 7 take the same tracks at either end of that range,
+nearest their partitions. The clock, resets, ring port and the remaining
+scan ports stand at 1 um steps on M4 around the spine's centre line at the
+west end, where the H-tree starts. Each port is a pin of its layer's width
+and four widths long, inside the die and touching its edge. Coordinates
+are those of the pin centres, measured from the die's south-west corner.
 
-The ports are listed below by edge, from the final layout of the fifth top
-pass.
+The ports are listed below by edge, from the final layout of the release
+1.0 build (run 2026-12-24-release-1.0).
 
-============  =========================================  =====  ======  ======================================
-edge          ports                                      count  layer   span
-============  =========================================  =====  ======  ======================================
-north         ``dec0_*``                                 159    M5      x = 15.90 to 97.98 um
-north         ``dec1_*``                                 159    M5      x = 129.90 to 211.98 um
-north         ``dec2_*``                                 159    M5      x = 243.90 to 325.98 um
-north         ``dec3_*``                                 159    M5      x = 357.90 to 439.84 um
-south         ``dec4_*`` to ``dec7_*``                   636    M5      as ``dec0_*`` to ``dec3_*``
-east          ``ren_valid``, ``ren_uop``, ``ren_tag``    632    M4, M6  y = 75.13 to 123.02 um, slots 0 to 3
-                                                                        below slots 4 to 7
-east          ``ren_credit``, ``flush_*``                18     M4, M6  y = 98.27 to 99.42 um, between slots
-                                                                        3 and 4
-west          ``clk``, resets, ``ring_*``, ``scan_*``    28     M4      y = 88.14 to 115.12 um
-over the die  ``VDD``, ``VSS``                           151    M9      75 VDD and 76 VSS straps the height
-                                                                        of the die, 1.8 um wide, each rail at
-                                                                        a 6 um pitch
-============  =========================================  =====  ======  ======================================
+============  ============================================  =====  ======  ======================================
+edge          ports                                         count  layer   span
+============  ============================================  =====  ======  ======================================
+north         ``dec0_*``                                    159    M5      x = 15.90 to 97.98 um
+north         ``dec1_*``                                    159    M5      x = 129.90 to 211.98 um
+north         ``dec2_*``                                    159    M5      x = 243.90 to 325.98 um
+north         ``dec3_*``                                    159    M5      x = 357.90 to 439.84 um
+south         ``dec4_*`` to ``dec7_*``                      636    M5      as ``dec0_*`` to ``dec3_*``
+east          ``scan_in``, ``scan_out`` of 6 and 7          4      M4, M6  y = 75.13 to 75.28 um
+east          ``ren_valid``, ``ren_uop``, ``ren_tag``       316    M4, M6  y = 75.32 to 98.26 um
+              of slots 0 to 3
+east          ``ren_credit``, ``flush_*``                   18     M4, M6  y = 98.27 to 99.42 um
+east          ``ren_valid``, ``ren_uop``, ``ren_tag``       316    M4, M6  y = 99.52 to 122.75 um
+              of slots 4 to 7
+east          ``scan_in``, ``scan_out`` of 2 and 3          4      M4, M6  y = 122.84 to 123.02 um
+west          ``clk``, resets, ``ring_*``, ``scan_en``,     20     M4      y = 92.12 to 111.13 um
+              ``scan_*`` of 0, 1, 4, 5 and 8
+over the die  ``VDD``, ``VSS``                              151    M9      75 VDD and 76 VSS straps the height
+                                                                           of the die, 1.8 um wide, each rail at
+                                                                           a 6 um pitch
+============  ============================================  =====  ======  ======================================
 
-The west ports stand in the order below, from south to north, in the fifth
-top pass.
+The east edge holds 658 signal ports in all, over y = 75.13 to 123.02 um.
+The scan ports there stand in the order below, from south to north.
 
-==================================  ====================
-ports                               y
-==================================  ====================
-``scan_in[0]`` to ``scan_in[8]``    88.14 to 96.11 um
-``scan_en``                         97.12 um
-``rst_n``                           98.12 um
-``clk``                             99.13 um
-``ring_clk``                        100.14 um
-``ring_rst_n``                      101.10 um
-``ring_si``                         102.11 um
-``ring_shift``                      103.12 um
-``ring_capture``                    104.12 um
-``ring_update``                     105.13 um
-``ring_so``                         106.14 um
-``scan_out[0]`` to ``scan_out[8]``  107.10 to 115.12 um
-==================================  ====================
+=================  ======  ==========
+port               layer   y
+=================  ======  ==========
+``scan_in[6]``     M4      75.13 um
+``scan_in[7]``     M6      75.15 um
+``scan_out[6]``    M4      75.23 um
+``scan_out[7]``    M6      75.28 um
+``scan_in[2]``     M4      122.84 um
+``scan_in[3]``     M6      122.90 um
+``scan_out[2]``    M4      122.94 um
+``scan_out[3]``    M6      123.02 um
+=================  ======  ==========
+
+The west ports stand in the order below, from south to north.
+
+===================================================  ====================
+ports                                                y
+===================================================  ====================
+``scan_in`` of chains 0, 1, 4, 5 and 8, in order     92.12 to 96.11 um
+``scan_en``                                          97.12 um
+``rst_n``                                            98.12 um
+``clk``                                              99.13 um
+``ring_clk``                                         100.14 um
+``ring_rst_n``                                       101.10 um
+``ring_si``                                          102.11 um
+``ring_shift``                                       103.12 um
+``ring_capture``                                     104.12 um
+``ring_update``                                      105.13 um
+``ring_so``                                          106.14 um
+``scan_out`` of chains 0, 1, 4, 5 and 8, in order    107.10 to 111.13 um
+===================================================  ====================
 
 The unit routes signals on M1 to M7 and its power grid on M8 and M9, so it
 leaves no layer free for the core's signals over it. The partitions inside
-have all their signal pins on M5 and their power pins on M6 (partition
-sign-off).
+have all 837 signal pins on M5 and their power pins on M6, as the
+partition's abstract of the release 1.0 build (run 2026-12-24-release-1.0)
+gives them.
 
 5. Power
 ========
@@ -285,30 +328,34 @@ bumps. It is split into 1% inside each partition and 2% in the top, because
 the drops of the two levels add (*Micro-op merge unit: specification*, section 9). At the
 typical corner's 0.7 V that is 7, 14 and 21 mV. The drop of the package and
 of the core's grid above the bumps is not included and belongs to the
-core's own share. The measured drops are given below.
+core's own share. The drops measured by the sign-off of each level in the
+release 1.0 build (run 2026-12-24-release-1.0) are given below.
 
-==================================  ======  =================  =================  ==================
-level                               budget  VDD                VSS                run
-==================================  ======  =================  =================  ==================
-partition, from its M6 pins         1%      0.54% (3.77 mV)    0.66% (4.60 mV)    partition sign-off
-top, from the bumps to partitions   2%      1.64% (11.50 mV)   1.81% (12.70 mV)   fifth top pass
-sum of the two                      3%      2.18% (15.27 mV)   2.47% (17.30 mV)   fifth top pass
-==================================  ======  =================  =================  ==================
+==================================  ======  =================  =================
+level                               budget  VDD                VSS
+==================================  ======  =================  =================
+partition, from its M6 pins         1%      0.54% (3.77 mV)    0.66% (4.60 mV)
+top, from the bumps to partitions   2%      1.65% (11.53 mV)   1.82% (12.74 mV)
+sum of the two                      3%      2.19% (15.31 mV)   2.48% (17.35 mV)
+==================================  ======  =================  =================
 
 The drop is static, at TT, with the power of the testbench's workload run.
 The power behind it is listed below.
 
-==================================  ==========  ===================
-item                                power       run
-==================================  ==========  ===================
-whole unit, workload, TT            407.8 mW    fifth top pass
-each partition, workload, TT        49.5 mW     partition sign-off
+==================================  ==========  ====================================================
+item                                power       source
+==================================  ==========  ====================================================
+whole unit, workload, TT            407.8 mW    top sign-off, release 1.0 build (run
+                                                2026-12-24-release-1.0)
+each partition, workload, TT        49.55 mW    partition sign-off, release 1.0 build (run
+                                                2026-12-24-release-1.0)
 each bank, as budgeted              0.6 mW      specification
-==================================  ==========  ===================
+==================================  ==========  ====================================================
 
-The whole unit draws about 0.58 A from each rail at 0.7 V. The banks'
-power rests on their typical-only model and is an estimate, and the
-activity comes from a run without cell delays, so glitch power is left out.
+The whole unit draws about 0.58 A from each rail at 0.7 V. The top counts
+each partition with the power of the partition's own run. The banks' power
+rests on their typical-only model and is an estimate, and the activity comes
+from a run without cell delays, so glitch power is left out.
 
 6. Scan
 =======
@@ -319,22 +366,25 @@ activity comes from a run without cell delays, so glitch power is left out.
 The unit has nine scan chains. Chain c (0 to 7) runs through partition c
 alone, and chain 8 through the top's own registers, the core clock's first
 and the ring clock's last. The flow stitches each chain in placement order
-after global placement. The lengths below are those of the run named, and the
-shift simulation of that run passed through all nine chains.
+after global placement. The chains of the release 1.0 build (run
+2026-12-24-release-1.0) are listed below, from the scan reports of both
+levels. The shift simulation of that build passed through all nine chains
+on the final netlist.
 
-=====  ====================================  ===========================  =====  ========  ===================
-chain  ports                                 registers                    flops  inverted  run
-=====  ====================================  ===========================  =====  ========  ===================
-0-7    ``scan_in[c]``, ``scan_out[c]``       partition c                  1,699  yes       partition sign-off
-8      ``scan_in[8]``, ``scan_out[8]``       1,396 on ``clk``, then 90    1,486  no        fifth top pass
+=====  ====================================  ===========================  =====  ========
+chain  ports                                 registers                    flops  inverted
+=====  ====================================  ===========================  =====  ========
+0-7    ``scan_in[c]``, ``scan_out[c]``       partition c                  1,694  no
+8      ``scan_in[8]``, ``scan_out[8]``       1,396 on ``clk``, then 90    1,486  no
                                              on ``ring_clk``
-=====  ====================================  ===========================  =====  ========  ===================
+=====  ====================================  ===========================  =====  ========
 
 ASAP7's scan flip-flop (``SDFHx1``) has only the inverting output QN, and
 each link runs from QN to the next flop's SI, so each flop inverts the bit
 that it passes on. A bit shifted in reaches ``scan_out`` after as many shift
-edges as the chain has flops, inverted when that number is odd. The k-th
-flop from ``scan_in`` holds the bit inverted k-1 times, which the pattern
+edges as the chain has flops, inverted when that number is odd. Every chain
+of this build has an even length, so none inverts. The k-th flop from
+``scan_in`` still holds the bit inverted k-1 times, which the pattern
 generator must model.
 
 6.2 Shift mode
@@ -347,22 +397,25 @@ sampled and ``scan_out`` changes at that rising edge, and every port has a
 2 ns budget in this mode.
 
 Chain 8 changes clock once. Its link from the last ``clk`` flop to the first
-``ring_clk`` flop passes a lockup latch (``DLLx1``) on the last ``clk`` flop's
-clock net, open while ``clk`` is low. The ring clock's flop therefore samples
-a bit launched half a period before its edge, and the link holds its data
-for any skew between the two trees up to half the shift period. The latch
-does not invert and adds no shift cycle, so it changes neither the length
-nor the parity above.
+``ring_clk`` flop passes a lockup latch (``scan_lockup_8``, a ``DLLx1``) on
+the last ``clk`` flop's clock net, open while ``clk`` is low. The ring
+clock's flop therefore samples a bit launched half a period before its edge,
+and the link holds its data for any skew between the two trees up to half
+the shift period. The latch does not invert and adds no shift cycle, so it
+changes neither the length nor the parity above.
 
-The shift timing is given below, with hold timed flat across both levels
-and setup from sign-off.
+The shift timing of the same build is given below, with setup and hold from
+the top's sign-off, timed through the partition's views, and hold also timed
+flat across both levels. Each figure is the worst of any path in ``shift``
+mode.
 
-============================  ============  ============  ==============
-figure                        SS            FF            run
-============================  ============  ============  ==============
-hold, flat                    +32.8 ps      +3.3 ps       fifth top pass
-setup, sign-off               +4.22 ns      +4.46 ns      fifth top pass
-============================  ============  ============  ==============
+============================  ============  ============
+figure                        SS            FF
+============================  ============  ============
+setup, sign-off               +4.22 ns      +4.46 ns
+hold, sign-off                +31.7 ps      +6.9 ps
+hold, flat                    +25.7 ps      +4.7 ps
+============================  ============  ============
 
 7. Control ring
 ===============
@@ -409,48 +462,28 @@ reference latency of section 2.
 8. Known misses
 ===============
 
-The unit is not signed off. Its known misses and unchecked items are listed
-below.
+The sign-off command gives SIGNOFF PASS at both levels in the release 1.0
+build (run 2026-12-24-release-1.0), but one of the project's own checks of
+that build fails, so the unit is not signed off. It is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 14 36
+   :widths: 24 40 36
 
-   * - item
+   * - check
      - figure
-     - run
      - effect on integration
-   * - top sign-off, lvs wells
-     - SIGNOFF OPEN, with 1,984 n-wells without a tap, all inside the
-       partitions ('tool:')
-     - fifth top pass
-     - None known. The check counts the partition copies' own rows, and the
-       partition's own run passes its wells on the same GDS.
-   * - flat timing, ``func`` SS
-     - -42.7 ps on ``scan_in[3]`` and -2.7 ps on ``scan_in[7]``, against
-       +51.6 and +70.0 ps through the views
-     - fifth top pass
-     - Timing through the views is optimistic on these two ports. In
-       ``func`` mode ``scan_en`` is low and the scan input selects nothing.
-   * - bank model
-     - typical-only
-     - both
-     - Bank paths, power and IR drop are estimates.
-   * - ``blk_seq[9:5]`` of each partition
-     - pins that drive nothing at the top
-     - fifth top pass
-     - None at the unit's ports.
-   * - freed row to ``dec<c>_credit``
-     - no latency stated in the interface
-     - no run
-     - A cluster must not count on a fixed credit return latency.
-   * - scan shift simulation
-     - runs on the final netlist without delays
-     - fifth top pass
-     - Shift hold rests on static timing alone.
-   * - top DRC
-     - 184 of the die's 920 windows checked
-     - fifth top pass
-     - The rest of the die has not been checked.
+   * - flat timing against the views, both modes at SS and FF
+     - The partition's Liberty view reads up to 36.9 ps more setup slack
+       (grant pins, ``func`` SS) and up to 19.3 ps more hold slack than
+       flat timing, against an allowed 10 ps. Flat timing itself meets,
+       with its worst setup at +16.7 ps (SS) and hold at +4.7 ps (FF).
+     - Timing through the partition's views, as sign-off does it, is
+       optimistic by up to that much, on the decode paths from the unit's
+       ports as well.
 
-The first two stand in ``signoff/pending`` with their figures.
+The project's other checks of the build pass: the flat clock tree, the cell
+share, the IR sum of both levels, the read-to-rename latency, the four-state
+simulation, the boundary hold table, the table of tap arrivals and
+inter-partition hold at FF, and the partition wells. The full list
+of open items is kept in the README.

@@ -407,16 +407,20 @@ On the 104 um spine-facing edge the pins are placed at a 0.144 um pitch,
 which gives 708 places for the 678 pins. The decode pins sit over
 the pin channels, where the write logic lies.
 
-The top's pins are placed by edge as follows.
+The top's pins are placed by edge as follows. The scan ports of the
+partitions in the east half (2, 3, 6 and 7) stand on the east edge, the
+south row's below the rename slots and the north row's above them, to keep
+their wires to those partitions short.
 
 =======  ==============================================================  =====
 edge     pins                                                            count
 =======  ==============================================================  =====
 north    ``dec0_*`` to ``dec3_*``, each within its partition's span      636
 south    ``dec4_*`` to ``dec7_*``, each within its partition's span      636
-east     ``ren_*`` 636, ``flush_*`` 14, within the spine                 650
-west     ``clk``, ``rst_n``, ``ring_*`` 7, ``scan_en``, ``scan_in`` 9,   28
-         ``scan_out`` 9
+east     ``ren_*`` 636, ``flush_*`` 14, ``scan_in`` 4, ``scan_out`` 4,   658
+         within the spine
+west     ``clk``, ``rst_n``, ``ring_*`` 7, ``scan_en``, ``scan_in`` 5,   20
+         ``scan_out`` 5
 total                                                                    1,950
 =======  ==============================================================  =====
 
@@ -435,7 +439,8 @@ the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch), together
 36.5 tracks a micrometre.
 
 - East edge. With a pin on alternate tracks of each layer, the edge takes
-  1/0.096 + 1/0.128 = 18.2 pins a micrometre, and the 650 pins need 35.7 um.
+  1/0.096 + 1/0.128 = 18.2 pins a micrometre, and the 658 pins (with the eight
+  scan ports of partitions 2, 3, 6 and 7) need 36.2 um of the 48 um spine.
 - Merge bus. The 632 bits of the merged row run the length of the spine. To
   leave about two thirds of M4 and M6 to the spine's own logic, the grant,
   push and head wires, the landings of the row wires and the M6 clock trunk

@@ -30,6 +30,11 @@ second pass, ECO      uop_merge   eco          +8.3       0      +6.6       0   
 third pass, ECO 25    uop_merge   signoff      +30.8      0      +5.9       0         0      2,059 (c)    2026-12-24-uop_merge-full-pass
 fourth pass, ECO 25   uop_merge   signoff      +23.6      0      +7.0       0         0      2,063 (c)    2026-12-24-uop_merge-full-pass
 fifth pass, ECO 50    uop_merge   signoff      +39.7      0      +7.0       0         0      2,063 (c)    2026-12-24-uop_merge-full-pass
+release 1.0           uop_queue   signoff      +35.2      0      +4.7       0         0      1,797 (c)    2026-12-24-release-1.0
+release, tree         uop_merge   cts          -43.6      --     +10.1      --        --     --           2026-12-24-release-1.0
+release, tree, pins    uop_merge   cts          +27.4      --     +10.1      --        --     --           2026-12-24-release-1.0
+release, first ECO    uop_merge   signoff      +46.1      0      +6.9       0         0      2,035 (c)    2026-12-24-release-1.0
+release 1.0           uop_merge   signoff      +46.1      0      +6.9       0         0      2,036 (c)    2026-12-24-release-1.0
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and

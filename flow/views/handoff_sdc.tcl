@@ -146,7 +146,7 @@ proc rewrite {lines} {
             continue
         }
 
-        # The sign-off tool's helpers
+        # The sign-off tool's own procedures
         if {$text eq "source /opt/signoff/sdc.tcl"} {
             lappend result "# Clocks are propagated on the routed tree." "set_propagated_clock \[all_clocks\]"
             set ::propagated 1

@@ -8,109 +8,106 @@ from the three oldest blocks, and the partitions' rotated rows are merged
 onto an eight-slot rename port. It is built in ASAP7 at 933 MHz, with eight
 hardened copies of the partition (64 banks) around an east-west spine.
 
-![Clock nets of the routed top level, fifth pass](runs/2026-12-24-uop_merge-full-pass.png)
+![The routed unit, release 1.0 build](runs/2026-12-24-release-1.0.png)
 
-The picture shows the routed clock nets of the top on M5 to M7 (run
-`2026-12-24-uop_merge-full-pass`, fifth pass): the H-tree from the west pin
-along the spine to the eight partition taps, and the spine's local trees.
+The picture shows the routed unit of the release 1.0 build (run record
+`2026-12-24-release-1.0`, `make -C flow uop_merge-picture`): the banks in
+dark grey (drawn from the partition's placement, since they have no
+layout), the partitions' cells in blue, the spine's cells in orange and
+the 10 um channels in white between the partition outlines.
 
 ## Status
 
-The partition (`uop_queue`) is signed off: SIGNOFF PASS. The top
-(`uop_merge`) is not: its sign-off ends in SIGNOFF OPEN, every check passing
-but the lvs wells item, which stays open with a 'tool:' reason (below). The
-project's own flat timing check misses at func SS. So the unit is not
-signed off.
+Both levels are signed off by the `signoff` command in the release 1.0
+build: the partition (`uop_queue`) and the top (`uop_merge`) each end in
+SIGNOFF PASS. The project's own flat timing across both levels meets its
+slack in func and shift mode at SS and FF, but fails its agreement target:
+the partition's timing views read 11 to 37 ps better than flat timing on
+six of eight classes of inter-level path. Every other own check passes.
+
+The release 1.0 build (run record `2026-12-24-release-1.0`) ran in a fresh
+clone with an empty `build/`. It was started at commit 5d8b299; the top was
+restarted at commit 3e67d17 after its clock tree showed a scan output miss,
+and finished with the ECO of commit 320857d. The partition's databases come
+from the first part, whose inputs are unchanged at 320857d, so this is not
+one `make signoff` of one commit. The figures below come from that build.
 
 RTL freeze is declared at commit 049d032, with the partition outline of
-104 x 69.12 um (3,811 um2 of cells and banks at 56% utilization) and the
-top's die of 456 x 198.24 um (*Micro-op merge unit: specification*,
-sections 6.1, 6.3 and 6.5). From then on an RTL change needs a reason from
-a report, a review or a failing test; none has been made.
+104 x 69.12 um and the top's die of 456 x 198.24 um (*Micro-op merge unit:
+specification*, sections 6.1, 6.3 and 6.5). One RTL change has been made
+since, with its reason in the specification's section 6.5: the partition's
+`blk_seq` port narrowed to the 5 bits that the top reads.
 
 ## Targets and results
 
-The top's figures are from its fifth pass (run record
-`2026-12-24-uop_merge-full-pass`), built from commit e667258; the
-partition's are from run `2026-12-24-uop_queue-signoff`, whose layout was
-built at commit 7cb514f. Its flow has changed since only in the date
-restamping ahead of every rule and in the ECO script's routing-layer command
-and optional setup margin, which its run does not reach: the partition's
-final report had no miss, so its ECO kept the database. Its sign-off
-configuration has gained the outline goals. Timing
-is at SS with 5% OCV and the specification's uncertainty unless stated. The
-banks have a typical-only model, so their paths, power and IR drop are
-estimates.
+Timing is at SS with 5% OCV and the specification's uncertainty unless
+stated. The banks have a typical-only model, so their paths, power and IR
+drop are estimates. All figures are from the release 1.0 build
+(`2026-12-24-release-1.0`, top at commit 320857d).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput, workload | 8.0 micro-ops a cycle | 8.000 | CI bench, `test=workload` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), setup +23.6 ps SS, hold +6.7 ps FF | 2026-12-24-uop_queue-signoff |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, lvs wells open ('tool:') | 2026-12-24-uop_merge-full-pass |
-| top setup / hold (own run, views) | 0 ps or better | +39.7 ps SS / +7.0 ps FF | 2026-12-24-uop_merge-full-pass |
-| flat timing, func SS | 0 ps or better | -42.7 ps, 2 endpoints (`scan_in[3]`, `scan_in[7]`) | 2026-12-24-uop_merge-full-pass |
-| flat timing, func FF / shift SS, FF | met | met (hold +3.3 / +32.8 / +3.3 ps) | 2026-12-24-uop_merge-full-pass |
-| tap arrival spread, SS / FF | 15 ps | 2.6 / 3.3 ps | 2026-12-24-uop_merge-full-pass |
-| skew across both levels, SS / FF | 100 ps | 85.5 / 59.4 ps | 2026-12-24-uop_merge-full-pass |
-| insertion delay, SS | 595 ps | 464.2 ps | 2026-12-24-uop_merge-full-pass |
-| partition tree from its tap, SS | 220 ps | 212.9 ps | 2026-12-24-uop_merge-full-pass |
-| hold buffers, both levels | under 10% of cell area | 6.51% | 2026-12-24-uop_merge-full-pass |
-| SLVT, both levels | at most 32% of cells | 10.95% | 2026-12-24-uop_merge-full-pass |
-| partition utilization | 56% | 54.07% | 2026-12-24-uop_merge-full-pass |
-| channels between partitions | at most 10 um | 10.00 um | 2026-12-24-uop_merge-full-pass |
-| static IR drop, partition | 1% | 0.54% VDD, 0.66% VSS | 2026-12-24-uop_queue-signoff |
-| static IR drop, top | 2% | 1.64% VDD, 1.81% VSS | 2026-12-24-uop_merge-full-pass |
-| summed IR drop, both levels | 3% | 2.18% VDD, 2.47% VSS | 2026-12-24-uop_merge-full-pass |
-| queue read to rename port | 4 cycles | 4 cycles | 2026-12-24-uop_merge-full-pass |
-| hold at FF across partition pins | met | worst +3.3 ps, no path between partitions | 2026-12-24-uop_merge-full-pass |
-| cells, partition with 8 banks | about 20,000 | 11,560 synthesized, 14,089 routed | 2026-12-24-cell-count |
-| cells, top's own | about 10,000 | 10,118 synthesized, 17,375 routed | 2026-12-24-uop_merge-full-pass |
-| cells, whole unit | about 170,000 | 130,087 routed | 2026-12-24-uop_merge-full-pass |
-| mutants caught | 85% / 70% | 100% / 100% (top draw) | CI `signoff --only mutants` |
-| coverage, lines / branches | 90% / 90% | 100% / 100% | CI `signoff --only coverage` |
+| target | specification | measured |
+|---|---|---|
+| throughput, workload | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), setup +35.2 ps SS, hold +4.7 ps FF |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), setup +46.1 ps SS, hold +6.9 ps FF |
+| flat timing, func SS / FF | met | setup +16.7 / +281.3 ps, hold +25.7 / +4.7 ps |
+| flat timing, shift SS / FF | met | setup +4,222 / +4,461 ps, hold +25.7 / +4.7 ps |
+| flat against views, 8 path classes | within 10 ps | 6 classes over, worst -36.9 ps (grant setup) |
+| slew at the partition pins, flat | 320 ps | 262.5 ps worst |
+| tap arrival spread, SS / FF | 15 ps | 3.6 / 3.3 ps |
+| skew across both levels, SS / FF | 100 ps | 80.4 / 62.9 ps |
+| insertion delay, SS | 595 ps | 454.6 ps |
+| hold buffers, both levels | under 10% of cell area | 6.23% |
+| SLVT, both levels | at most 32% of cells | 11.12% |
+| partition utilization | 56% | 54.30% |
+| channels between partitions | at most 10 um | 10.00 um |
+| static IR drop, partition | 1% | 0.54% VDD, 0.66% VSS |
+| static IR drop, top | 2% | 1.65% VDD, 1.82% VSS |
+| summed IR drop, both levels | 3% | 2.18% VDD, 2.47% VSS |
+| queue read to rename port | 4 cycles | 4 cycles |
+| hold at FF across partition pins | met | met in every class and copy, no path between partitions |
+| cells, partition with 8 banks | about 20,000 | 14,003 placed |
+| cells, top's own | about 10,000 | 10,092 synthesized, 17,204 placed |
+| cells, whole unit | about 170,000 | 129,228 placed |
+| mutants caught | 85% / 70% | 100% / 100% (top draw) |
+| coverage, lines / branches | 90% / 90% | 100% / 100% |
+
+The tap arrivals and the hold slack at FF of every class of inter-partition
+path, per copy, are in `runs/2026-12-24-release-1.0-tap-hold.rst`, written
+by `make -C checks tap-hold-table`. The hand-off views' manifest is
+`runs/2026-12-24-release-1.0-manifest.rst`, written by `make views`.
 
 ## Closed and open
 
 Closed: the specification, interface, budgets, integration notes and review
 table; the full-size RTL of both levels, frozen; the self-checking testbench
 (ten runs, all passing) with its reference model, mutants and coverage in
-CI; constraints by mode; the partition through scan, its clock tree,
-routing, GDS and hand-off views (LEF and Liberty at each corner, each written
-in a session of its own from constraints without port drivers) with SIGNOFF
-PASS; the top through scan (chain 8 stitched by clock and location), the
-scripted H-tree, routing, ECO and GDS; a shift through all nine scan chains
-on the final netlists (`make -C flow uop_merge-scan-check`); the project's
-own checks (`make -C checks all`), each seen to fail on a bad input
-(`make -C checks faults`, 9 of 9).
+CI; constraints by mode; both levels through scan, clock tree, routing, ECO
+and GDS with SIGNOFF PASS, including the top's lvs wells item, which passes
+since both levels use one tap cell; a buffer at every data pin of the
+partition, so that its views describe its pins as laid out; a lockup latch
+on chain 8 and a shift clock relation stated in the SDC; flat timing met in
+both modes at both corners; a shift through all nine scan chains on the
+final netlists; the hand-off views with their manifest (`make views`); the
+tap-arrival and boundary hold table.
 
 Open:
 
-- `uop_merge:lvs:wells` (pending, 'tool:'). The top's lvs run counts every
-  row of the eight partition copies as an n-well without a tap (1,960 in the
-  last run), though it says that it does not check inside the partitions,
-  and the partition's own run passes its wells on the same GDS. It was tried
-  again with signoff 1.6d on the fourth pass, with the same result.
-  `checks/partition_wells.py` stands in: it passes only when every listed
-  place lies inside a partition, the count is at most the partition's 248
-  rows times eight, the partition's own wells check passed on the same GDS
-  and the top's placement check passed.
-- Flat timing at func SS (`checks/flat_timing.tcl`): -42.7 ps on `scan_in[3]` and -2.7 ps on `scan_in[7]`
-  into the first scan flop of partitions 3 and 7, in func mode, where
-  `scan_en` is low and the scan input selects nothing; the top's own run
-  through the views puts them at +51.6 and +70.0 ps. The top's last buffer
-  drives about 200 um of wire to the partition's pin, and the view carries
-  neither that load nor its slew. Listed in `signoff/pending`. Shift mode
-  meets at both corners.
+- Flat against views (`checks/flat_timing.tcl`, listed in
+  `signoff/pending`): the partition's views read 11 to 37 ps better than
+  flat timing at func SS on six of eight classes (grant setup -36.9 ps,
+  decode setup -28.7 ps, head sequence setup -21.4 ps, reset hold -17.5 ps).
+  The likely cause, not yet shown, is OCV that the views' check arcs do not
+  carry. The top's ECO keeps a 50 ps setup margin, which covers the largest
+  gap.
+- The release build is not one `make signoff` of one commit (see Status);
+  a repeat from a clean checkout of the tagged commit has not been run.
 - The banks' paths, power and IR drop rest on a typical-only model.
-- The partition's `blk_seq[9:5]` pins drive nothing at the top.
-- The interface gives no latency from a freed row to its `dec<c>_credit`
-  pulse.
-- Shift hold between the core clock's and the ring clock's flops of chain 8
-  relies on the tester pulsing `ring_clk` with `clk` (integration notes,
-  section 4). The scan shift simulation has no delays.
-- The partition's flow reads the top's RTL files among its sources
-  (`VERILOG_FILES` in `flow/uop_queue/config.mk`); it synthesizes only the
-  partition, but a change in a top file restarts it.
+- The partition's clock port has no buffer at its pin; its first cell is
+  the clock tree's root buffer, which the view describes through its clock
+  tree path.
+- The scan shift simulation has no cell delays beyond a 50 ps clock-to-Q;
+  its `ring_clk` lags `clk` by 1 ns so that chain 8 needs its lockup latch.
 
 Both protocol models (`make model`) find no error: 5.0 million states in
 36 s and 1.7 million in about 130 s.
@@ -128,13 +125,20 @@ The test command is `make test`, which CI runs through `.ci/run`:
   (`make -C flow check-floorplan`)
 - `signoff run --early` on the placed partition and on the top's netlist
 
-Other targets, outside CI (hours): `make signoff` rebuilds both levels to
-GDS (`make levels`: the partition's views, scan and clock checks, then the
-top's ECO, tap and scan checks), runs `signoff` on each level and then the
-project's own checks; `make -C checks faults` shows each own check failing
-on its bad input; `make model` runs the protocol models; `make -C flow
-uop_queue-place`, `uop_merge-route`, `uop_merge-eco` and the other stage
-targets build each level, saving a database after each stage.
+Other targets, outside CI (hours):
+
+- `make signoff` rebuilds both levels to GDS (the partition's views, scan,
+  port and clock checks, then the top's ECO, tap and scan checks), runs
+  `signoff` on each level, the partition's beside the top's flow, and then
+  the project's own checks (`make -C checks all`).
+- `make views` builds the hand-off views of both levels into
+  `build/handoff/` from the final databases, reads each back with the tool
+  that consumes it, and writes `build/handoff/MANIFEST.rst`.
+- `make -C checks faults` shows each own check failing on its bad input;
+  `make model` runs the protocol models; `make -C flow uop_merge-picture`
+  draws the picture above; `make -C flow uop_queue-place`,
+  `uop_merge-cts` (the scripted H-tree), `uop_merge-eco` and the other stage
+  targets build each level, saving a database after each stage.
 
 The flow restarts a stage when the content of its inputs changes, not their
 dates: `flow/restamp.py`, run by `flow/Makefile`, keeps the SHA-256 and a
@@ -155,7 +159,7 @@ Debian for the models.
 | `models/` | simulation model of the bank macro |
 | `tb/` | testbench, reference model, cluster and rename models |
 | `constraints/` | SDC of both levels by mode |
-| `flow/` | Tcl library, per-block scripts and the flow's Makefile |
+| `flow/` | Tcl library, per-block scripts, hand-off views and the flow's Makefile |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `checks/` | the project's own target checks |
 | `tests/cases/` | bad inputs that each own check must fail on |
