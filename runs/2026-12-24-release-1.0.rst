@@ -188,6 +188,9 @@ hold at FF across partition pins      every class met, no path         pass
 partition wells stand-in              the top's wells check passes     pass
 ====================================  ===============================  ========================
 
+Each of the 11 cases of ``make -k -C checks faults`` (run on this build at
+commit 618d9e3) made its check fail on its bad input, as it must.
+
 The tap arrivals and the worst hold slack at FF of every class and copy are
 in ``2026-12-24-release-1.0-tap-hold.rst``, written by
 ``make -C checks tap-hold-table``. The hand-off views' manifest is

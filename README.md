@@ -18,12 +18,13 @@ the 10 um channels in white between the partition outlines.
 
 ## Status
 
-Both levels are signed off by the `signoff` command in the release 1.0
-build: the partition (`uop_queue`) and the top (`uop_merge`) each end in
+Both levels pass the `signoff` command in the release 1.0 build: the partition (`uop_queue`) and the top (`uop_merge`) each end in
 SIGNOFF PASS. The project's own flat timing across both levels meets its
 slack in func and shift mode at SS and FF, but fails its agreement target:
 the partition's timing views read 11 to 37 ps better than flat timing on
 six of eight classes of inter-level path. Every other own check passes.
+The unit as a whole is therefore not yet signed off, since that needs
+every own check to pass as well.
 
 The release 1.0 build (run record `2026-12-24-release-1.0`) ran in a fresh
 clone with an empty `build/`. It was started at commit 5d8b299; the top was
