@@ -101,8 +101,13 @@ if {[lindex $views_lines 0] ne "views\t$mode\t$corner"} {
     fail "$::env(CHECK_VIEWS) is not of $mode $corner: [lindex $views_lines 0]"
 }
 set views {}
+set views_reference {}
 foreach line [lrange $views_lines 2 end] {
     set fields [split $line \t]
+    if {[lindex $fields 0] eq "reference" && [llength $fields] == 3} {
+        dict set views_reference [lindex $fields 1] [lindex $fields 2]
+        continue
+    }
     if {[llength $fields] != 7} {
         fail "unreadable line in $::env(CHECK_VIEWS): $line"
     }
@@ -113,6 +118,99 @@ foreach line [lrange $views_lines 2 end] {
         }
     }
     dict set views $key [list max [list $setup $setup_start $setup_end] min [list $hold $hold_start $hold_end]]
+}
+
+# Port delays count from the clock pin of one register a clock
+# (at_mean_arrival), the one nearest the mean arrival. Flat, the partitions'
+# registers join that mean, so the flat session may count from another pin
+# than the views' session. A path from or to a top port is compared as if
+# its delay counted from the views' pin: its flat slack is moved by the
+# difference of the two pins' arrivals, the late ones on the setup side and
+# the early ones on the hold side, as OpenSTA takes a reference pin's
+# arrival for input and output delays alike.
+proc reference_arrival {pin side} {
+    # The register's capturing clock latency: early on a setup check, late
+    # on a hold check (seconds). side is the arrival wanted: max late.
+    if {![regsub {/CLK$} $pin /D data]} {
+        fail "the reference pin $pin is not a register's CLK pin"
+    }
+    set check_side [expr {$side eq "max" ? "min" : "max"}]
+    set ends [find_timing_paths -path_delay $check_side -to [get_pins $data] -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        fail "no path to $data, the data pin of the reference register"
+    }
+    set latency [[lindex $ends 0] target_clk_delay]
+    if {![string is double -strict $latency]} {
+        fail "unreadable clock latency $latency at $pin"
+    }
+    return [picoseconds $latency]
+}
+
+# shift: clock -> {max ps min ps}, the views' pin less the flat session's
+set reference_shift {}
+set reference_lines {}
+dict for {clock views_pin} $views_reference {
+    set chosen [array names ::clock_arrival::chosen "$clock,*"]
+    if {[llength $chosen] != 1} {
+        fail "the flat session has [llength $chosen] reference pins of $clock, the views' session one"
+    }
+    set flat_pin [get_full_name $::clock_arrival::chosen([lindex $chosen 0])]
+    if {$flat_pin eq $views_pin} {
+        continue
+    }
+    set shift {}
+    foreach side {max min} {
+        dict set shift $side [expr {[reference_arrival $views_pin $side] - [reference_arrival $flat_pin $side]}]
+    }
+    dict set reference_shift $clock $shift
+    lappend reference_lines [format "Port delays of %s count from %s flat and from %s through the views (%+.1f ps late, %+.1f ps early, flat);" \
+                                 $clock $flat_pin $views_pin [dict get $shift max] [dict get $shift min]] \
+                            "paths from and to top ports are compared as if counted from the views' pin."
+}
+
+# Worst flat slack through pins, with port paths moved to the views'
+# reference pins: {slack start end}
+proc worst_compared {side pins} {
+    global reference_shift
+    set worst [worst_path $side $pins]
+    if {![llength $worst] || ![dict size $reference_shift]} {
+        return $worst
+    }
+    # Every path within the largest move of the worst can become the worst
+    set reach 0.0
+    dict for {clock shift} $reference_shift {
+        dict for {which value} $shift {
+            set reach [expr {max($reach, abs($value))}]
+        }
+    }
+    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {[lindex $worst 0] + 2 * $reach + 1}]]
+    # A later launch or an earlier setup capture takes from the slack, and
+    # gives to it on the hold side
+    set sign [expr {$side eq "max" ? 1 : -1}]
+    set best {}
+    foreach end $ends {
+        set slack [get_property $end slack]
+        set start [get_property $end startpoint]
+        set stop  [get_property $end endpoint]
+        # A top port is a pin without a hierarchy separator
+        if {[string first / [get_full_name $start]] < 0} {
+            set clock [get_full_name [get_property $end startpoint_clock]]
+            if {[dict exists $reference_shift $clock]} {
+                set slack [expr {$slack - $sign * [dict get $reference_shift $clock $side]}]
+            }
+        }
+        if {[string first / [get_full_name $stop]] < 0} {
+            set clock [get_full_name [get_property $end endpoint_clock]]
+            if {[dict exists $reference_shift $clock]} {
+                set slack [expr {$slack + $sign * [dict get $reference_shift $clock $side]}]
+            }
+        }
+        if {![llength $best] || $slack < [lindex $best 0]} {
+            set best [list $slack [get_full_name $start] [get_full_name $stop]]
+        }
+    }
+    return $best
 }
 
 proc slack_text {slack} {
@@ -134,7 +232,7 @@ foreach {key title patterns} $path_classes {
     set line [format "  %-22s" $title]
     set results {}
     foreach side {max min} check_name {setup hold} {
-        set flat_path [worst_path $side $pins]
+        set flat_path [worst_compared $side $pins]
         set views_path [dict get $views $key $side]
         set views_slack [lindex $views_path 0]
         if {[llength $flat_path]} {
@@ -173,6 +271,7 @@ foreach {key title patterns} $path_classes {
 }
 lappend class_lines ""
 lappend class_lines [format "Diff is flat minus views. The two must agree within %.0f ps on every class." $agreement_limit]
+lappend class_lines {*}$reference_lines
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance on the nets across the partition pins

@@ -145,5 +145,19 @@ foreach {key title patterns} $path_classes {
     puts $out [join $line \t]
     puts [format "  %-24s setup %8s  hold %8s" $title [lindex $line 1] [lindex $line 4]]
 }
+# The register whose clock pin each clock's port delays count from, as the
+# SDC chose it (at_mean_arrival). Flat timing chooses among the partitions'
+# registers too, and moves its port paths to these pins to compare.
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+    set chosen [array names ::clock_arrival::chosen "$clock,*"]
+    if {[llength $chosen] > 1} {
+        fail "clock $clock has [llength $chosen] reference pins"
+    }
+    if {[llength $chosen]} {
+        set pin [get_full_name $::clock_arrival::chosen([lindex $chosen 0])]
+        puts $out "reference\t$clock\t$pin"
+        puts "  port delays of $clock from $pin"
+    }
+}
 close $out
 puts "PASS $check: figures of [expr {[llength $path_classes] / 3}] classes in $::env(CHECK_VIEWS)"

@@ -103,27 +103,59 @@ $(QUEUE_ECO)/6_final.gds: $(QUEUE_RESULTS)/6_final.odb $(FLOW_DIR)/uop_queue/eco
 # Hand-off views, from the eco variant. Each Liberty view is written in a
 # session with its corner alone, from the functional constraints without
 # port drivers (WRITE_VIEWS), since the timing model would count the clock
-# port's driver into every arc.
+# port's driver into every arc. write_timing_model leaves the derates out,
+# so flow/views/check_arcs.tcl measures the setup and hold arcs with them,
+# over the input transitions of VIEW_CHECK_SLEWS (ps), with the clock
+# transition that the top delivers at the partition's clock pin, and writes
+# the clock-to-output arcs from the latest arrivals (slow, typical) or the
+# earliest (fast), a Liberty arc holding one table.
 QUEUE_VIEW_CORNERS := slow typical fast
+VIEW_CHECK_SLEWS   := 5 20 40 80 160 320
+
+# Clock transition at the partition's clock pin (ps). The release 1.0 build
+# gave 36 to 44 ps at SS and 28 to 36 ps at FF at the partitions' first clock
+# buffer flat, with about 5 ps of that from the partition's own wire to it.
+QUEUE_VIEW_CLOCK_SLEW_slow    := 35
+QUEUE_VIEW_CLOCK_SLEW_typical := 30
+QUEUE_VIEW_CLOCK_SLEW_fast    := 25
+QUEUE_VIEW_OUTPUT_SIDE_slow    := max
+QUEUE_VIEW_OUTPUT_SIDE_typical := max
+QUEUE_VIEW_OUTPUT_SIDE_fast    := min
+
+KIT_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_GROUPS := AO_@_211120.lib.gz INVBUF_@_220122.lib.gz OA_@_211120.lib.gz SIMPLE_@_211120.lib.gz SEQ_@_220123.lib
+corner_tag  = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+kit_libs    = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_NLDM)/asap7sc7p5t_,$(subst @,$(vt)_$(call corner_tag,$(1))_nldm,$(KIT_GROUPS)))) \
+              $(KIT_NLDM)/fakeregfile_64x64.lib
 
 uop_queue-views: uop_queue-eco
 	$(QUEUE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/uop_queue/check_ports.tcl \
 	    RUN_LOG_NAME_STEM=6_check_ports CHECK_ODB=$(QUEUE_ECO)/6_final.odb
-	mkdir -p $(QUEUE_VIEWS)
+	rm -rf $(QUEUE_VIEWS) $(QUEUE_WORK)/views_work
+	mkdir -p $(QUEUE_VIEWS) $(QUEUE_WORK)/views_work
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(ROOT_DIR)/constraints/uop_queue.func.sdc \
+	    > $(QUEUE_WORK)/views_work/views.sdc
 	for corner in $(QUEUE_VIEW_CORNERS); do \
-	    rm -rf $(QUEUE_WORK)/results/asap7/uop_queue/view_$$corner; \
-	    mkdir -p $(QUEUE_WORK)/results/asap7/uop_queue/view_$$corner; \
-	    cp $(QUEUE_ECO)/6_final.odb $(QUEUE_ECO)/6_final.spef $(QUEUE_WORK)/results/asap7/uop_queue/view_$$corner/; \
-	    printf 'set ::clock_tree_built 1\nsource %s\n' $(ROOT_DIR)/constraints/uop_queue.func.sdc \
-	        > $(QUEUE_WORK)/results/asap7/uop_queue/view_$$corner/6_final.sdc; \
-	    WRITE_VIEWS=1 $(QUEUE_ORFS) FLOW_VARIANT=view_$$corner CORNERS=$$corner do-generate_abstract || exit 1; \
-	    cp $(QUEUE_WORK)/results/asap7/uop_queue/view_$$corner/uop_queue_$$corner.lib $(QUEUE_VIEWS)/; \
+	    case $$corner in \
+	        slow) libs="$(call kit_libs,slow)"; slew=$(QUEUE_VIEW_CLOCK_SLEW_slow); side=$(QUEUE_VIEW_OUTPUT_SIDE_slow);; \
+	        typical) libs="$(call kit_libs,typical)"; slew=$(QUEUE_VIEW_CLOCK_SLEW_typical); side=$(QUEUE_VIEW_OUTPUT_SIDE_typical);; \
+	        fast) libs="$(call kit_libs,fast)"; slew=$(QUEUE_VIEW_CLOCK_SLEW_fast); side=$(QUEUE_VIEW_OUTPUT_SIDE_fast);; \
+	    esac; \
+	    $(FLOW_DIR)/views/session.sh $(QUEUE_WORK)/views_work/uop_queue_$$corner.lib.log \
+	        env WRITE_VIEWS=1 VIEWS_LIBS="$$libs" VIEWS_ODB=$(QUEUE_ECO)/6_final.odb \
+	        VIEWS_SPEF=$(QUEUE_ECO)/6_final.spef VIEWS_SDC=$(QUEUE_WORK)/views_work/views.sdc \
+	        VIEWS_LIB=$(QUEUE_VIEWS)/uop_queue_$$corner.lib VIEWS_CLOCK_SLEW=$$slew \
+	        VIEWS_OUTPUT_SIDE=$$side VIEWS_CHECK_SLEWS="$(VIEW_CHECK_SLEWS)" \
+	        openroad -no_splash -threads $(QUEUE_CORES) -exit $(FLOW_DIR)/views/timing_model.tcl || exit 1; \
 	done
-	cp $(QUEUE_WORK)/results/asap7/uop_queue/view_slow/uop_queue.lef $(QUEUE_VIEWS)/uop_queue.lef
+	$(FLOW_DIR)/views/session.sh $(QUEUE_WORK)/views_work/uop_queue.lef.log \
+	    env VIEWS_ODB=$(QUEUE_ECO)/6_final.odb VIEWS_LEF=$(QUEUE_VIEWS)/uop_queue.lef \
+	    openroad -no_splash -threads $(QUEUE_CORES) -exit $(FLOW_DIR)/views/abstract.tcl
 	cp $(QUEUE_ECO)/6_final.gds $(QUEUE_VIEWS)/uop_queue.gds
 	cp $(QUEUE_ECO)/6_final.v $(QUEUE_VIEWS)/uop_queue.v
 	cp $(QUEUE_ECO)/6_final.sdc $(QUEUE_VIEWS)/uop_queue.sdc
 	cp $(QUEUE_ECO)/6_final.spef $(QUEUE_VIEWS)/uop_queue.spef
+	cd $(QUEUE_VIEWS) && sha256sum $(QUEUE_ECO)/6_final.odb > source.sha256
 
 # Clock tree and cell-share targets at each corner, one session each
 uop_queue-clock-check:

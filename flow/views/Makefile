@@ -159,8 +159,16 @@ $(WORK)/%.views.sdc: $(WORK)/$$(call level_of,$$*).func.$$(call corner_of,$$*).a
 # Abstracts and timing models
 # ----------------------------------------------------------------------------
 
+# The unit's setup and hold arcs are measured with the derates over these
+# input transitions (ps), as the partition's are (flow/views/check_arcs.tcl).
+# Its clock ports take an ideal edge, since the core's tree that drives them
+# is not known here, and its clock-to-output arcs stay as write_timing_model
+# writes them.
+CHECK_SLEWS := 5 20 40 80 160 320
+
 define timing_model
 	$(SESSION) $(WORK)/logs/$(1)_$(2).lib.log env VIEWS_LIBS="$(call kit_libs,$(2)) $(call $(1)_views,$(2))" \
+	    VIEWS_CHECK_SLEWS="$(CHECK_SLEWS)" \
 	    VIEWS_ODB=$($(1)_FINAL).odb VIEWS_SPEF=$($(1)_FINAL).spef VIEWS_SDC=$(WORK)/$(1)_$(2).views.sdc \
 	    VIEWS_LIB=$(OUT)/$(1)_$(2).lib openroad -no_splash -threads $(THREADS) -exit $(VIEWS_DIR)/timing_model.tcl
 endef
@@ -170,24 +178,17 @@ define abstract
 	    openroad -no_splash -threads $(THREADS) -exit $(VIEWS_DIR)/abstract.tcl
 endef
 
-# The partition flow's views are taken as they are when each was written
-# from this database, one corner a session, from the functional constraints
-# under WRITE_VIEWS. Otherwise they are written here in the same way.
-QUEUE_REUSE := $(foreach corner,$(CORNERS), \
-                   cmp -s $(QUEUE_FLOW)/view_$(corner)/6_final.odb $(uop_queue_FINAL).odb && \
-                   grep -qxF 'source $(ROOT_DIR)/constraints/uop_queue.func.sdc' $(QUEUE_FLOW)/view_$(corner)/6_final.sdc && \
-                   cmp -s $(QUEUE_FLOW)/view_$(corner)/uop_queue_$(corner).lib $(QUEUE_VIEWS)/uop_queue_$(corner).lib &&) \
-               cmp -s $(QUEUE_FLOW)/view_slow/uop_queue.lef $(QUEUE_VIEWS)/uop_queue.lef
-
-$(WORK)/uop_queue.views: $(foreach corner,$(CORNERS),$(WORK)/uop_queue_$(corner).views.sdc)
-	if $(QUEUE_REUSE); then \
-	    cp $(foreach corner,$(CORNERS),$(QUEUE_VIEWS)/uop_queue_$(corner).lib) $(QUEUE_VIEWS)/uop_queue.lef $(OUT)/; \
-	    echo "taken from the partition flow, $(QUEUE_VIEWS)" > $@; \
-	else \
-	    $(foreach corner,$(CORNERS),$(call timing_model,uop_queue,$(corner)) &&) \
-	    $(call abstract,uop_queue) && \
-	    echo "written here from the partition's final database" > $@; \
-	fi
+# The partition's timing models and abstract are the ones that the top was
+# built and signed off with, as the partition flow wrote them (make -C flow
+# uop_queue-views: one corner a session, the checks measured with the
+# derates). They are taken only if they were written from this final
+# database.
+$(WORK)/uop_queue.views: $(WORK)/inputs.ok
+	test -s $(QUEUE_VIEWS)/source.sha256 || { echo "views: $(QUEUE_VIEWS) names no source database"; exit 1; }
+	test "$$(cut -d' ' -f1 $(QUEUE_VIEWS)/source.sha256)" = "$$(sha256sum $(uop_queue_FINAL).odb | cut -d' ' -f1)" || \
+	    { echo "views: $(QUEUE_VIEWS) was not written from $(uop_queue_FINAL).odb"; exit 1; }
+	cp $(foreach corner,$(CORNERS),$(QUEUE_VIEWS)/uop_queue_$(corner).lib) $(QUEUE_VIEWS)/uop_queue.lef $(OUT)/
+	echo "taken from the partition flow, $(QUEUE_VIEWS)" > $@
 	echo "views: partition abstract and timing models $$(cut -d, -f1 $@)"
 
 $(foreach corner,$(CORNERS),$(OUT)/uop_queue_$(corner).lib) $(OUT)/uop_queue.lef: $(WORK)/uop_queue.views
