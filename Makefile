@@ -5,6 +5,9 @@
 SHELL      := /bin/bash
 CORES      ?= 8
 SIGNOFF    ?= signoff
+# Extra arguments of the two levels' sign-off runs, such as --record for a
+# release build whose figures are then committed
+SIGNOFF_ARGS ?=
 CI_OUT     := build/ci
 
 .PHONY: test bench mutants model early flow-ci check-floorplan signoff levels queue-level top-level \
@@ -44,7 +47,7 @@ early:
 # serial, so each sub-make gets -j1.
 signoff:
 	$(MAKE) -j2 top-signoff
-	$(MAKE) -j1 -k -C checks all
+	$(MAKE) -j4 -k -C checks all THREADS=2
 
 levels: top-level
 
@@ -55,10 +58,10 @@ top-level: queue-level
 	$(MAKE) -j1 -C flow uop_merge-eco uop_merge-tap-check uop_merge-scan-check
 
 queue-signoff: queue-level
-	$(SIGNOFF) run signoff/uop_queue.toml -j $(CORES)
+	$(SIGNOFF) run signoff/uop_queue.toml -j $(CORES) $(SIGNOFF_ARGS)
 
 top-signoff: top-level queue-signoff
-	$(SIGNOFF) run signoff/uop_merge.toml -j $(CORES)
+	$(SIGNOFF) run signoff/uop_merge.toml -j $(CORES) $(SIGNOFF_ARGS)
 
 # Hand-off views of both levels from their final databases, with manifest
 views:
