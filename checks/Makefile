@@ -222,7 +222,7 @@ expect_fail = if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/Makefile $(1); th
                   echo "PASS $@: the check failed on its bad input"; \
               fi
 
-FAULTS := fault-missing-input fault-flat-timing fault-views fault-clock-tree fault-cell-share fault-ir-sum \
+FAULTS := fault-missing-input fault-flat-timing fault-views fault-view-checks fault-clock-tree fault-cell-share fault-ir-sum \
           fault-latency fault-four-state fault-boundary-table fault-tap-hold-table fault-partition-wells
 
 .PHONY: $(FAULTS)
@@ -239,10 +239,27 @@ fault-flat-timing:
 	sed 's/^set core_period .*/set core_period 600.0/' $(call root_path,$(SDC_func)) > $(FAULT)/short_period.sdc
 	grep -q "^set core_period 600.0" $(FAULT)/short_period.sdc
 	$(call expect_fail,flat-timing-func-SS SDC_func=$(FAULT)/short_period.sdc OUT=$(FAULT)/out)
+	grep -q "^FAIL flat_timing: [0-9]* setup and" $(FAULT)/out/flat_timing/func-SS.log || \
+	    { echo "FAIL $@: the check did not fail on the setup violations"; exit 1; }
 
 # A partition view that is not there
 fault-views:
 	$(call expect_fail,flat-timing-func-FF PART_LIB_FF=$(FAULT)/absent.lib OUT=$(FAULT)/out)
+
+# A slow partition view whose setup arcs are 40 ps short, about what the
+# derates added to the grant paths' checks
+fault-view-checks:
+	mkdir -p $(FAULT)
+	awk '/timing_type :/ {setup = /setup_rising/} \
+	     setup && /values\(/ {line = $$0; out = ""; \
+	         while (match(line, /-?[0-9]+\.[0-9]+/)) { \
+	             out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 40); \
+	             line = substr(line, RSTART + RLENGTH) } \
+	         $$0 = out line; changed++} \
+	     {print} END {if (!changed) exit 1}' $(call root_path,$(PART_LIB_SS)) > $(FAULT)/short_checks.lib
+	$(call expect_fail,flat-timing-func-SS PART_LIB_SS=$(FAULT)/short_checks.lib OUT=$(FAULT)/out)
+	grep -q "^FAIL flat_timing: flat against views at func SS, grant setup" $(FAULT)/out/flat_timing/func-SS.log || \
+	    { echo "FAIL $@: the check did not fail on the grant setup agreement"; exit 1; }
 
 # 20 kohm into the tap of partition 5
 fault-clock-tree:
