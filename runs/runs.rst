@@ -35,6 +35,7 @@ release, tree         uop_merge   cts          -43.6      --     +10.1      --  
 release, tree, pins    uop_merge   cts          +27.4      --     +10.1      --        --     --           2026-12-24-release-1.0
 release, first ECO    uop_merge   signoff      +46.1      0      +6.9       0         0      2,035 (c)    2026-12-24-release-1.0
 release 1.0           uop_merge   signoff      +46.1      0      +6.9       0         0      2,036 (c)    2026-12-24-release-1.0
+views with derates    uop_merge   signoff      +17.3      0      +6.9       --        --     --           2026-12-25-partition-views
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and
