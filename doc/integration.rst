@@ -77,6 +77,27 @@ that register's early and late arrival.
 The banks have a typical-only timing model. Their paths in the Liberty views,
 and their share of the power and IR drop, are estimates.
 
+The timing models are written by OpenSTA's ``write_timing_model``, which
+leaves the derates out, and then completed by ``flow/views/check_arcs.tcl``
+(run record 2026-12-25-partition-views):
+
+- Every setup and hold arc of both levels is measured with the 5% OCV
+  derates, against the clock at the level's clock pin, without clock
+  uncertainty. It is a table over the input transition at the pin (5 to
+  320 ps). The parent adds its own uncertainty and derates its own paths;
+  no derate acts on these arcs.
+- The partition's models assume 35 ps (SS), 30 ps (TT) and 25 ps (FF) of
+  transition at its clock pin, which the top delivers. Their clock-to-output
+  arcs hold the latest arrivals in the slow and typical models (for setup)
+  and the earliest in the fast model (for hold), since a Liberty arc holds
+  one table and the installed OpenSTA reads no table for the earliest
+  arrival. Hold timed through the slow model reads the partition's outputs
+  up to 24 ps late.
+- The unit's own models assume an ideal edge at ``clk`` and ``ring_clk``,
+  and their clock-to-output arcs are as ``write_timing_model`` writes them:
+  one table, from the latest arrival, so hold timed through them reads the
+  unit's outputs late at every corner.
+
 2. Clock reference latency
 ==========================
 

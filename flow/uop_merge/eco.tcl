@@ -98,7 +98,11 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $slew_before > 0 || [ll
         repair_design -slew_margin $slew_margin
         utl::info FLW 755 "eco: [sta::max_slew_violation_count] slew misses after slew repair"
     }
-    repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp
+    # Buffer removal is left out: on the routed top it crashed OpenROAD 26Q2
+    # (signal 11 in Resizer::stitchTrees, from UnbufferMove) at its first
+    # endpoint, g_grant[0].grant.hd_seq[5]. The routed design's buffers are
+    # kept; sizing, pin swaps and new buffers remain.
+    repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin 2
 
     # Only new and resized cells move.
