@@ -164,7 +164,9 @@ four-state:
 # The tap arrivals are those that clock-tree wrote at SS and FF.
 TAPS_DIR ?= $(OUT)/clock_tree
 
-boundary-table: $(SEQ_LIBS)
+# With the default folder, the clock tree check must have written them first
+# (make -j ran the two in either order).
+boundary-table: $(SEQ_LIBS) $(if $(filter $(OUT)/clock_tree,$(TAPS_DIR)),clock-tree)
 	mkdir -p $(OUT)/boundary_table
 	$(call flat_inputs,FF) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_OUT=$(OUT)/boundary_table \
 	    TAPS_SS=$(TAPS_DIR)/taps_SS.tsv TAPS_FF=$(TAPS_DIR)/taps_FF.tsv \
