@@ -16,15 +16,8 @@ are given in *Micro-op merge unit: interface*, which is normative. These
 notes give what core integration needs beyond them.
 
 Every measured figure below comes from the release 1.0 build (run
-2026-12-24-release-1.0), which built both levels from a fresh clone. Its
-levels were built from the commits below.
-
-=========  ==============  ====================================================
-level      commit          note
-=========  ==============  ====================================================
-top        320857d         ECO included
-partition  5d8b299         flow inputs identical to those at 320857d
-=========  ==============  ====================================================
+2026-12-25-release-1.0), which built both levels from a fresh clone of
+commit 3820fb0 with one ``make signoff`` and one ``make views``.
 
 1. Hand-off views
 =================
@@ -109,14 +102,14 @@ registers of that clock at the level concerned. At the top these are the
 top's own registers, whose local trees are built to clock them together with
 the partitions' registers. The table gives this reference latency in each
 corner, as ``make views`` measured it on the final database and SPEF of the
-release 1.0 build (run 2026-12-24-release-1.0). The two modes give the same
+release 1.0 build (run 2026-12-25-release-1.0). The two modes give the same
 figures.
 
 =========  ============  ========  ========  ========
 level      clock         SS        TT        FF
 =========  ============  ========  ========  ========
-top        ``clk``       366.6 ps  277.2 ps  226.0 ps
-top        ``ring_clk``  323.8 ps  227.8 ps  176.8 ps
+top        ``clk``       381.2 ps  288.0 ps  234.7 ps
+top        ``ring_clk``  334.5 ps  234.9 ps  181.9 ps
 partition  ``clk``       195.6 ps  139.9 ps  108.4 ps
 =========  ============  ========  ========  ========
 
@@ -130,8 +123,8 @@ register of the top in the sign-off of the same build is given below.
 ============  ========  ========  ========  ===============
 clock         SS        TT        FF        port registers
 ============  ========  ========  ========  ===============
-``clk``       16.7 ps   10.5 ps   8.1 ps    654
-``ring_clk``  26.9 ps   25.6 ps   26.3 ps   6 (7 in shift)
+``clk``       23.3 ps   16.3 ps   12.6 ps   654
+``ring_clk``  30.7 ps   28.9 ps   29.2 ps   6 (7 in shift)
 ============  ========  ========  ========  ===============
 
 The core's clock tree must balance the unit's ``clk`` pin as a sink with its
@@ -140,7 +133,7 @@ own insertion delay equal to the reference latency of the corner, so that
 clusters, rename and the branch unit (*Micro-op merge unit: design review*,
 R2-5). ``ring_clk`` is balanced against the ring's neighbours in the same
 way. A tree balanced to the pin instead clocks the unit's registers about
-367 ps late at SS. Every input then loses about that much hold slack, and
+381 ps late at SS. Every input then loses about that much hold slack, and
 every output as much setup slack.
 
 Any difference left between the two at one corner is skew on every port
@@ -156,11 +149,11 @@ FF only, so the tree has no TT figure.
 ====================================  =================  =================
 figure                                SS                 FF
 ====================================  =================  =================
-tap arrival, late, 8 taps             224.8 to 228.4 ps  148.8 to 152.1 ps
-tap spread                            3.6 ps             3.3 ps
-partition tree, tap to registers      213.4 ps           127.8 ps
-insertion, latest register            454.6 ps           287.9 ps
-skew across both levels               80.4 ps            62.9 ps
+tap arrival, late, 8 taps             228.3 to 230.4 ps  151.4 to 152.4 ps
+tap spread                            2.1 ps             1.0 ps
+partition tree, tap to registers      213.0 ps           127.5 ps
+insertion, latest register            466.8 ps           289.6 ps
+skew across both levels               94.7 ps            65.2 ps
 ====================================  =================  =================
 
 3. Resets and neighbouring units
@@ -220,7 +213,7 @@ The testbench's ``reset_traffic`` and ``reset_handshake`` runs check these
 rules, at the minimum reset lengths among others, and its ``credits`` run
 checks the largest rename pool. All ten runs passed on the RTL and on the
 final netlist in the top's sign-off of the release 1.0 build (run
-2026-12-24-release-1.0).
+2026-12-25-release-1.0).
 
 3.3 Flush
 ---------
@@ -248,7 +241,7 @@ and four widths long, inside the die and touching its edge. Coordinates
 are those of the pin centres, measured from the die's south-west corner.
 
 The ports are listed below by edge, from the final layout of the release
-1.0 build (run 2026-12-24-release-1.0).
+1.0 build (run 2026-12-25-release-1.0).
 
 ============  ============================================  =====  ======  ======================================
 edge          ports                                         count  layer   span
@@ -310,7 +303,7 @@ ports                                                y
 The unit routes signals on M1 to M7 and its power grid on M8 and M9, so it
 leaves no layer free for the core's signals over it. The partitions inside
 have all 837 signal pins on M5 and their power pins on M6, as the
-partition's abstract of the release 1.0 build (run 2026-12-24-release-1.0)
+partition's abstract of the release 1.0 build (run 2026-12-25-release-1.0)
 gives them.
 
 5. Power
@@ -350,14 +343,14 @@ the drops of the two levels add (*Micro-op merge unit: specification*, section 9
 typical corner's 0.7 V that is 7, 14 and 21 mV. The drop of the package and
 of the core's grid above the bumps is not included and belongs to the
 core's own share. The drops measured by the sign-off of each level in the
-release 1.0 build (run 2026-12-24-release-1.0) are given below.
+release 1.0 build (run 2026-12-25-release-1.0) are given below.
 
 ==================================  ======  =================  =================
 level                               budget  VDD                VSS
 ==================================  ======  =================  =================
 partition, from its M6 pins         1%      0.54% (3.77 mV)    0.66% (4.60 mV)
-top, from the bumps to partitions   2%      1.65% (11.53 mV)   1.82% (12.74 mV)
-sum of the two                      3%      2.19% (15.31 mV)   2.48% (17.35 mV)
+top, from the bumps to partitions   2%      1.64% (11.50 mV)   1.81% (12.70 mV)
+sum of the two                      3%      2.18% (15.27 mV)   2.47% (17.30 mV)
 ==================================  ======  =================  =================
 
 The drop is static, at TT, with the power of the testbench's workload run.
@@ -367,9 +360,9 @@ The power behind it is listed below.
 item                                power       source
 ==================================  ==========  ====================================================
 whole unit, workload, TT            407.8 mW    top sign-off, release 1.0 build (run
-                                                2026-12-24-release-1.0)
+                                                2026-12-25-release-1.0)
 each partition, workload, TT        49.55 mW    partition sign-off, release 1.0 build (run
-                                                2026-12-24-release-1.0)
+                                                2026-12-25-release-1.0)
 each bank, as budgeted              0.6 mW      specification
 ==================================  ==========  ====================================================
 
@@ -388,7 +381,7 @@ The unit has nine scan chains. Chain c (0 to 7) runs through partition c
 alone, and chain 8 through the top's own registers, the core clock's first
 and the ring clock's last. The flow stitches each chain in placement order
 after global placement. The chains of the release 1.0 build (run
-2026-12-24-release-1.0) are listed below, from the scan reports of both
+2026-12-25-release-1.0) are listed below, from the scan reports of both
 levels. The shift simulation of that build passed through all nine chains
 on the final netlist.
 
@@ -484,7 +477,7 @@ reference latency of section 2.
 ===============
 
 The sign-off command gives SIGNOFF PASS at both levels in the release 1.0
-build (run 2026-12-24-release-1.0), but one of the project's own checks of
+build (run 2026-12-25-release-1.0), but one of the project's own checks of
 that build fails, so the unit is not signed off. It is listed below.
 
 .. list-table::
@@ -494,14 +487,15 @@ that build fails, so the unit is not signed off. It is listed below.
    * - check
      - figure
      - effect on integration
-   * - flat timing against the views, both modes at SS and FF
-     - The partition's Liberty view reads up to 36.9 ps more setup slack
-       (grant pins, ``func`` SS) and up to 19.3 ps more hold slack than
-       flat timing, against an allowed 10 ps. Flat timing itself meets,
-       with its worst setup at +16.7 ps (SS) and hold at +4.7 ps (FF).
-     - Timing through the partition's views, as sign-off does it, is
-       optimistic by up to that much, on the decode paths from the unit's
-       ports as well.
+   * - flat timing against the views, both modes at SS
+     - Hold through the partition's slow view reads its outputs 24.5 ps
+       (rows) and 19.7 ps (block push) later than flat timing, against an
+       allowed 10 ps. Every other class agrees within 10 ps at SS and FF.
+       Flat timing itself meets, with its worst setup at +21.5 ps (SS) and
+       hold at +4.7 ps (FF).
+     - Hold of the partition's outputs, timed through the slow view, is
+       optimistic by up to that much. Through the fast view, which binds
+       hold, it agrees within 3.8 ps.
 
 The project's other checks of the build pass: the flat clock tree, the cell
 share, the IR sum of both levels, the read-to-rename latency, the four-state

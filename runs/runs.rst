@@ -36,6 +36,9 @@ release, tree, pins    uop_merge   cts          +27.4      --     +10.1      -- 
 release, first ECO    uop_merge   signoff      +46.1      0      +6.9       0         0      2,035 (c)    2026-12-24-release-1.0
 release 1.0           uop_merge   signoff      +46.1      0      +6.9       0         0      2,036 (c)    2026-12-24-release-1.0
 views with derates    uop_merge   signoff      +17.3      0      +6.9       --        --     --           2026-12-25-partition-views
+clean build, ECO      uop_merge   eco          -9.5       --     +6.4       --        --     --           2026-12-25-release-1.0
+release 1.0, clean    uop_queue   signoff      +35.2      0      +4.7       0         0      1,797 (c)    2026-12-25-release-1.0
+release 1.0, clean    uop_merge   signoff      +20.9      0      +5.7       0         0      2,054 (c)    2026-12-25-release-1.0
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and

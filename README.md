@@ -8,30 +8,34 @@ from the three oldest blocks, and the partitions' rotated rows are merged
 onto an eight-slot rename port. It is built in ASAP7 at 933 MHz, with eight
 hardened copies of the partition (64 banks) around an east-west spine.
 
-![The routed unit, release 1.0 build](runs/2026-12-24-release-1.0.png)
+![The routed unit, release 1.0 build](runs/2026-12-25-release-1.0.png)
 
 The picture shows the routed unit of the release 1.0 build (run record
-`2026-12-24-release-1.0`, `make -C flow uop_merge-picture`): the banks in
+`2026-12-25-release-1.0`, `make -C flow uop_merge-picture`): the banks in
 dark grey (drawn from the partition's placement, since they have no
 layout), the partitions' cells in blue, the spine's cells in orange and
 the 10 um channels in white between the partition outlines.
 
 ## Status
 
-Both levels pass the `signoff` command in the release 1.0 build: the partition (`uop_queue`) and the top (`uop_merge`) each end in
-SIGNOFF PASS. The project's own flat timing across both levels meets its
-slack in func and shift mode at SS and FF, but fails its agreement target:
-the partition's timing views read 11 to 37 ps better than flat timing on
-six of eight classes of inter-level path. Every other own check passes.
-The unit as a whole is therefore not yet signed off, since that needs
-every own check to pass as well.
+Both levels pass the `signoff` command in the release 1.0 build: the
+partition (`uop_queue`) and the top (`uop_merge`) each end in SIGNOFF PASS.
+The project's own flat timing across both levels meets its slack in func
+and shift mode at SS and FF. The partition's timing views now agree with
+flat timing within 10 ps on every class of inter-level path at FF and on
+setup at SS, but not on the SS hold of the partition's outputs (rows
+-24.5 ps, block push -19.7 ps), so the flat timing check fails on that
+agreement. Every other own check passes (the boundary table on a second
+run in the same build, after a make ordering fault that commit 3e23747
+fixes; see the run record). The unit as a whole is therefore
+not yet signed off, since that needs every own check to pass as well.
 
-The release 1.0 build (run record `2026-12-24-release-1.0`) ran in a fresh
-clone with an empty `build/`. It was started at commit 5d8b299; the top was
-restarted at commit 3e67d17 after its clock tree showed a scan output miss,
-and finished with the ECO of commit 320857d. The partition's databases come
-from the first part, whose inputs are unchanged at 320857d, so this is not
-one `make signoff` of one commit. The figures below come from that build.
+The release 1.0 build (run record `2026-12-25-release-1.0`) is one
+`make signoff` and one `make views` of commit 3820fb0 in a fresh clone
+with an empty `build/`. All figures below come from that build. The tag
+`v1.0` is on the commit that records it; between 3820fb0 and that commit
+only the boundary table's make ordering (3e23747), the README, the
+integration notes, the pending list and the run records changed.
 
 RTL freeze is declared at commit 049d032, with the partition outline of
 104 x 69.12 um and the top's die of 456 x 198.24 um (*Micro-op merge unit:
@@ -44,39 +48,39 @@ since, with its reason in the specification's section 6.5: the partition's
 Timing is at SS with 5% OCV and the specification's uncertainty unless
 stated. The banks have a typical-only model, so their paths, power and IR
 drop are estimates. All figures are from the release 1.0 build
-(`2026-12-24-release-1.0`, top at commit 320857d).
+(`2026-12-25-release-1.0`, commit 3820fb0).
 
 | target | specification | measured |
 |---|---|---|
 | throughput, workload | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), setup +35.2 ps SS, hold +4.7 ps FF |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), setup +46.1 ps SS, hold +6.9 ps FF |
-| flat timing, func SS / FF | met | setup +16.7 / +281.3 ps, hold +25.7 / +4.7 ps |
-| flat timing, shift SS / FF | met | setup +4,222 / +4,461 ps, hold +25.7 / +4.7 ps |
-| flat against views, 8 path classes | within 10 ps | 6 classes over, worst -36.9 ps (grant setup) |
-| slew at the partition pins, flat | 320 ps | 262.5 ps worst |
-| tap arrival spread, SS / FF | 15 ps | 3.6 / 3.3 ps |
-| skew across both levels, SS / FF | 100 ps | 80.4 / 62.9 ps |
-| insertion delay, SS | 595 ps | 454.6 ps |
-| hold buffers, both levels | under 10% of cell area | 6.23% |
-| SLVT, both levels | at most 32% of cells | 11.12% |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +35.2 ps SS, hold +4.7 ps FF |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +20.9 ps SS, hold +5.7 ps FF |
+| flat timing, func SS / FF | met | setup +21.5 / +287.5 ps, hold +17.9 / +4.7 ps |
+| flat timing, shift SS / FF | met | setup +4,234.9 / +4,472.1 ps, hold +17.9 / +4.7 ps |
+| flat against views, 8 path classes | within 10 ps | all within 10 ps but SS hold of rows (-24.5 ps) and block push (-19.7 ps) |
+| slew at the partition pins, flat | 320 ps | 234.2 ps worst |
+| tap arrival spread, SS / FF | 15 ps | 2.1 / 1.0 ps |
+| skew across both levels, SS / FF | 100 ps | 94.7 / 65.2 ps |
+| insertion delay, SS | 595 ps | 466.8 ps |
+| hold buffers, both levels | under 10% of cell area | 6.22% |
+| SLVT, both levels | at most 32% of cells | 11.11% |
 | partition utilization | 56% | 54.30% |
 | channels between partitions | at most 10 um | 10.00 um |
 | static IR drop, partition | 1% | 0.54% VDD, 0.66% VSS |
-| static IR drop, top | 2% | 1.65% VDD, 1.82% VSS |
+| static IR drop, top | 2% | 1.64% VDD, 1.81% VSS |
 | summed IR drop, both levels | 3% | 2.18% VDD, 2.47% VSS |
 | queue read to rename port | 4 cycles | 4 cycles |
 | hold at FF across partition pins | met | met in every class and copy, no path between partitions |
 | cells, partition with 8 banks | about 20,000 | 14,003 placed |
-| cells, top's own | about 10,000 | 10,092 synthesized, 17,204 placed |
-| cells, whole unit | about 170,000 | 129,228 placed |
+| cells, top's own | about 10,000 | 10,092 synthesized, 17,334 placed |
+| cells, whole unit | about 170,000 | 129,358 placed |
 | mutants caught | 85% / 70% | 100% / 100% (top draw) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% |
 
 The tap arrivals and the hold slack at FF of every class of inter-partition
-path, per copy, are in `runs/2026-12-24-release-1.0-tap-hold.rst`, written
+path, per copy, are in `runs/2026-12-25-release-1.0-tap-hold.rst`, written
 by `make -C checks tap-hold-table`. The hand-off views' manifest is
-`runs/2026-12-24-release-1.0-manifest.rst`, written by `make views`.
+`runs/2026-12-25-release-1.0-manifest.rst`, written by `make views`.
 
 ## Closed and open
 
@@ -86,27 +90,39 @@ table; the full-size RTL of both levels, frozen; the self-checking testbench
 CI; constraints by mode; both levels through scan, clock tree, routing, ECO
 and GDS with SIGNOFF PASS, including the top's lvs wells item, which passes
 since both levels use one tap cell; a buffer at every data pin of the
-partition, so that its views describe its pins as laid out; a lockup latch
-on chain 8 and a shift clock relation stated in the SDC; flat timing met in
-both modes at both corners; a shift through all nine scan chains on the
-final netlists; the hand-off views with their manifest (`make views`); the
-tap-arrival and boundary hold table.
+partition, so that its views describe its pins as laid out; partition
+views whose setup and hold arcs carry the derates, over the input
+transition, with the top's clock transition at the partition's clock pin
+(run record `2026-12-25-partition-views`); the top's ECO margin down from
+50 to 20 ps on that agreement; a lockup latch on chain 8 and a shift clock
+relation stated in the SDC; flat timing met in both modes at both corners;
+a shift through all nine scan chains on the final netlists; the hand-off
+views with their manifest (`make views`); the tap-arrival and boundary hold
+table; a release build that is one `make signoff` of one commit from a
+clean checkout.
 
 Open:
 
 - Flat against views (`checks/flat_timing.tcl`, listed in
-  `signoff/pending`): the partition's views read 11 to 37 ps better than
-  flat timing at func SS on six of eight classes (grant setup -36.9 ps,
-  decode setup -28.7 ps, head sequence setup -21.4 ps, reset hold -17.5 ps).
-  The likely cause, not yet shown, is OCV that the views' check arcs do not
-  carry. The top's ECO keeps a 50 ps setup margin, which covers the largest
-  gap.
-- The release build is not one `make signoff` of one commit (see Status);
-  a repeat from a clean checkout of the tagged commit has not been run.
+  `signoff/pending`): at SS, hold through the slow partition view reads the
+  partition's outputs 24.5 ps (rows) and 19.7 ps (block push) later than
+  flat timing. A Liberty arc holds one table and the installed OpenSTA
+  reads none for the earliest arrival, so the slow view holds the latest
+  arrivals, for setup. The fast view, which holds the earliest, agrees
+  within 3.8 ps at FF, where hold binds.
+- Skew across both levels at SS is 94.7 ps of the 100 ps allowed (80.4 ps
+  in the earlier build), and the top's own registers spread over 110.4 ps;
+  the cause of the rise is not established.
+- Hold inside the partition at FF is +4.7 ps flat, a thin margin.
+- The partition's views assume 35 / 30 / 25 ps of clock transition at the
+  partition's clock pin (SS / TT / FF), taken from the top as built.
 - The banks' paths, power and IR drop rest on a typical-only model.
 - The partition's clock port has no buffer at its pin; its first cell is
   the clock tree's root buffer, which the view describes through its clock
   tree path.
+- The unit's own timing models give one clock-to-output table, from the
+  latest arrival, and assume an ideal edge at its clock ports
+  (*Micro-op merge unit: integration notes*, section 1).
 - The scan shift simulation has no cell delays beyond a 50 ps clock-to-Q;
   its `ring_clk` lags `clk` by 1 ns so that chain 8 needs its lockup latch.
 
@@ -131,7 +147,11 @@ Other targets, outside CI (hours):
 - `make signoff` rebuilds both levels to GDS (the partition's views, scan,
   port and clock checks, then the top's ECO, tap and scan checks), runs
   `signoff` on each level, the partition's beside the top's flow, and then
-  the project's own checks (`make -C checks all`).
+  the project's own checks (`make -C checks all`). The partition's timing
+  views are written one corner a session, with their setup and hold arcs
+  measured with the derates (`flow/views/check_arcs.tcl`). A release build
+  runs `make signoff SIGNOFF_ARGS=--record`, which writes the sign-off
+  figures to `runs/signoff.csv` for commit.
 - `make views` builds the hand-off views of both levels into
   `build/handoff/` from the final databases, reads each back with the tool
   that consumes it, and writes `build/handoff/MANIFEST.rst`.
