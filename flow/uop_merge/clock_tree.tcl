@@ -16,10 +16,21 @@ set buffer_step  120.0
 # other register of the spine hangs from the nearest column node.
 set centre_groups {take_loop.* g_grant* table_store.*}
 
-# Non-leaf clock nets on M5 to M7, estimated on M6. The H-tree runs on M6
-# and M7, and M5 lets the column nets drop to the taps' M5 pins in the
-# channel between the rows, since the partitions block M6 at their edge.
-set_routing_layers -clock M5-M7
+# Non-leaf clock nets on M6 and M7, estimated on M6. The global router
+# reads this range from the database. The H-tree's trunk, centre and
+# quarter nets run on M6 across and M7 up. The column nets reach the
+# partitions' clock pins, which are register clocks to the router, so they
+# are leaf nets and keep the signal range: they drop to the taps' M5 pins in
+# the channel between the rows, since the partitions block M6 at their edge.
+# With a range of M5 to M7 here, the global router put the east half of the
+# centre node's net on M4, below the range (156 um in the build of commit
+# 3e0b407, and again with the range set just ahead of global routing in
+# that of 8ad7de7): the clock reached the quarter node with 106 ps of slew
+# (63 ps on M6), and the taps of partitions 2, 3, 6 and 7 came 16 ps after
+# the others. Global routing run again on that build's clock tree database
+# with M6 to M7 kept the whole net on M6, with no overflow (run record
+# 2026-12-25-clock-layers).
+set_routing_layers -clock M6-M7
 set_wire_rc -clock -layer M6
 
 proc microns {value} {
