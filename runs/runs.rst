@@ -43,6 +43,7 @@ output arc modes      both        flat         --         --     --         --  
 build 3e0b407         uop_queue   signoff      +35.2      0      +4.7       0         0      1,797 (c)    2026-12-25-build-3e0b407
 build 3e0b407         uop_merge   signoff      +20.4      0      +5.4       0         2      2,051 (c)    2026-12-25-build-3e0b407
 build 8ad7de7         uop_merge   eco          +5.2       --     -0.7       --        --     --           2026-12-25-build-3e0b407
+clock layers M6-M7    uop_merge   grt          --         --     --         0         --     --           2026-12-25-clock-layers
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and
