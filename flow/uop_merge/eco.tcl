@@ -78,11 +78,16 @@ proc drt_1231_nets {block text} {
     return $nets
 }
 
+# tee reads options of its own, so the route and its options go in a proc.
+proc eco_route_once {} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+
 proc eco_detailed_route {block} {
     set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 3}]
     for {set try 1} {$try <= $tries} {incr try} {
         set log [file join $::env(REPORTS_DIR) "6_eco_route_$try.log"]
-        if {![catch {tee -file $log detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+        if {![catch {tee -file $log eco_route_once} message]} {
             utl::info FLW 761 "eco: detailed route done on try $try"
             return
         }
