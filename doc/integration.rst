@@ -15,9 +15,12 @@ on the control ring's ``ring_clk`` at 100 MHz. Its ports and transfer rules
 are given in *Micro-op merge unit: interface*, which is normative. These
 notes give what core integration needs beyond them.
 
-Every measured figure below comes from the release 1.0 build (run
-2026-12-25-release-1.0), which built both levels from a fresh clone of
-commit 3820fb0 with one ``make signoff`` and one ``make views``.
+Every measured figure below comes from the build of commit eddffb4 (run
+2026-12-25-build-eddffb4), signed off at commit 6d433c6, whose only change
+is the list of pending items. Its partition database is that of the build
+of commit 3e0b407, whose partition flow inputs are the same; its top was
+built again from the clock tree. Release 1.0 (run 2026-12-25-release-1.0,
+commit 3820fb0) was the previous build signed off at both levels.
 
 1. Hand-off views
 =================
@@ -104,14 +107,14 @@ registers of that clock at the level concerned. At the top these are the
 top's own registers, whose local trees are built to clock them together with
 the partitions' registers. The table gives this reference latency in each
 corner, as ``make views`` measured it on the final database and SPEF of the
-release 1.0 build (run 2026-12-25-release-1.0). The two modes give the same
-figures.
+build of commit eddffb4 (run 2026-12-25-build-eddffb4). The two modes give
+the same figures.
 
 =========  ============  ========  ========  ========
 level      clock         SS        TT        FF
 =========  ============  ========  ========  ========
-top        ``clk``       381.2 ps  288.0 ps  234.7 ps
-top        ``ring_clk``  334.5 ps  234.9 ps  181.9 ps
+top        ``clk``       382.0 ps  288.3 ps  234.7 ps
+top        ``ring_clk``  323.9 ps  226.7 ps  174.8 ps
 partition  ``clk``       195.6 ps  139.9 ps  108.4 ps
 =========  ============  ========  ========  ========
 
@@ -125,8 +128,8 @@ register of the top in the sign-off of the same build is given below.
 ============  ========  ========  ========  ===============
 clock         SS        TT        FF        port registers
 ============  ========  ========  ========  ===============
-``clk``       23.3 ps   16.3 ps   12.6 ps   654
-``ring_clk``  30.7 ps   28.9 ps   29.2 ps   6 (7 in shift)
+``clk``       19.1 ps   12.5 ps   11.2 ps   654
+``ring_clk``  16.6 ps   18.0 ps   20.4 ps   6 (7 in shift)
 ============  ========  ========  ========  ===============
 
 The core's clock tree must balance the unit's ``clk`` pin as a sink with its
@@ -135,7 +138,7 @@ own insertion delay equal to the reference latency of the corner, so that
 clusters, rename and the branch unit (*Micro-op merge unit: design review*,
 R2-5). ``ring_clk`` is balanced against the ring's neighbours in the same
 way. A tree balanced to the pin instead clocks the unit's registers about
-381 ps late at SS. Every input then loses about that much hold slack, and
+382 ps late at SS. Every input then loses about that much hold slack, and
 every output as much setup slack.
 
 Any difference left between the two at one corner is skew on every port
@@ -151,11 +154,11 @@ FF only, so the tree has no TT figure.
 ====================================  =================  =================
 figure                                SS                 FF
 ====================================  =================  =================
-tap arrival, late, 8 taps             228.3 to 230.4 ps  151.4 to 152.4 ps
-tap spread                            2.1 ps             1.0 ps
-partition tree, tap to registers      213.0 ps           127.5 ps
-insertion, latest register            466.8 ps           289.6 ps
-skew across both levels               94.7 ps            65.2 ps
+tap arrival, late, 8 taps             228.9 to 231.5 ps  151.8 to 153.9 ps
+tap spread                            2.6 ps             2.1 ps
+partition tree, tap to registers      213.2 ps           127.8 ps
+insertion, latest register            444.8 ps           281.7 ps
+skew across both levels               63.4 ps            48.7 ps
 ====================================  =================  =================
 
 3. Resets and neighbouring units
@@ -214,8 +217,8 @@ taken from ring cycle 3.
 The testbench's ``reset_traffic`` and ``reset_handshake`` runs check these
 rules, at the minimum reset lengths among others, and its ``credits`` run
 checks the largest rename pool. All ten runs passed on the RTL and on the
-final netlist in the top's sign-off of the release 1.0 build (run
-2026-12-25-release-1.0).
+final netlist in the top's sign-off of the build of commit eddffb4 (run
+2026-12-25-build-eddffb4).
 
 3.3 Flush
 ---------
@@ -305,8 +308,8 @@ ports                                                y
 The unit routes signals on M1 to M7 and its power grid on M8 and M9, so it
 leaves no layer free for the core's signals over it. The partitions inside
 have all 837 signal pins on M5 and their power pins on M6, as the
-partition's abstract of the release 1.0 build (run 2026-12-25-release-1.0)
-gives them.
+partition's abstract of the build of commit eddffb4 (run
+2026-12-25-build-eddffb4) gives them.
 
 5. Power
 ========
@@ -345,7 +348,7 @@ the drops of the two levels add (*Micro-op merge unit: specification*, section 9
 typical corner's 0.7 V that is 7, 14 and 21 mV. The drop of the package and
 of the core's grid above the bumps is not included and belongs to the
 core's own share. The drops measured by the sign-off of each level in the
-release 1.0 build (run 2026-12-25-release-1.0) are given below.
+build of commit eddffb4 (run 2026-12-25-build-eddffb4) are given below.
 
 ==================================  ======  =================  =================
 level                               budget  VDD                VSS
@@ -361,10 +364,10 @@ The power behind it is listed below.
 ==================================  ==========  ====================================================
 item                                power       source
 ==================================  ==========  ====================================================
-whole unit, workload, TT            407.8 mW    top sign-off, release 1.0 build (run
-                                                2026-12-25-release-1.0)
-each partition, workload, TT        49.55 mW    partition sign-off, release 1.0 build (run
-                                                2026-12-25-release-1.0)
+whole unit, workload, TT            407.8 mW    top sign-off, build of commit eddffb4 (run
+                                                2026-12-25-build-eddffb4)
+each partition, workload, TT        49.55 mW    partition sign-off, build of commit eddffb4
+                                                (run 2026-12-25-build-eddffb4)
 each bank, as budgeted              0.6 mW      specification
 ==================================  ==========  ====================================================
 
@@ -382,8 +385,8 @@ from a run without cell delays, so glitch power is left out.
 The unit has nine scan chains. Chain c (0 to 7) runs through partition c
 alone, and chain 8 through the top's own registers, the core clock's first
 and the ring clock's last. The flow stitches each chain in placement order
-after global placement. The chains of the release 1.0 build (run
-2026-12-25-release-1.0) are listed below, from the scan reports of both
+after global placement. The chains of the build of commit eddffb4 (run
+2026-12-25-build-eddffb4) are listed below, from the scan reports of both
 levels. The shift simulation of that build passed through all nine chains
 on the final netlist.
 
@@ -428,9 +431,9 @@ mode.
 ============================  ============  ============
 figure                        SS            FF
 ============================  ============  ============
-setup, sign-off               +4.22 ns      +4.46 ns
-hold, sign-off                +31.7 ps      +6.9 ps
-hold, flat                    +25.7 ps      +4.7 ps
+setup, sign-off               +4.24 ns      +4.47 ns
+hold, sign-off                +15.5 ps      +7.5 ps
+hold, flat                    +14.4 ps      +4.7 ps
 ============================  ============  ============
 
 7. Control ring
@@ -478,29 +481,14 @@ reference latency of section 2.
 8. Known misses
 ===============
 
-The sign-off command gives SIGNOFF PASS at both levels in the release 1.0
-build (run 2026-12-25-release-1.0), but one of the project's own checks of
-that build fails, so the unit is not signed off. It is listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - check
-     - figure
-     - effect on integration
-   * - flat timing against the views, both modes at SS
-     - Hold through the partition's slow view reads its outputs 24.5 ps
-       (rows) and 19.7 ps (block push) later than flat timing, against an
-       allowed 10 ps. Every other class agrees within 10 ps at SS and FF.
-       Flat timing itself meets, with its worst setup at +21.5 ps (SS) and
-       hold at +4.7 ps (FF).
-     - Hold of the partition's outputs, timed through the slow view, is
-       optimistic by up to that much. Through the fast view, which binds
-       hold, it agrees within 3.8 ps.
-
-The project's other checks of the build pass: the flat clock tree, the cell
-share, the IR sum of both levels, the read-to-rename latency, the four-state
-simulation, the boundary hold table, the table of tap arrivals and
-inter-partition hold at FF, and the partition wells. The full list
-of open items is kept in the README.
+The sign-off command gives SIGNOFF PASS at both levels in the build of
+commit eddffb4 (run 2026-12-25-build-eddffb4), and every one of the
+project's own checks of that build passes: flat timing in both modes at SS
+and FF (worst setup +20.2 ps at SS, hold +4.7 ps at FF) with flat timing
+and the views within 10 ps on every class, the flat clock tree, the cell
+share, the IR sum of both levels, the read-to-rename latency, the
+four-state simulation, the boundary hold table, the table of tap arrivals
+and inter-partition hold at FF, and the partition wells. No known miss is
+listed. The thin margins and the open items are kept in the README: hold
+inside the partition at FF is +4.7 ps flat, and the top's DRC deck ran on a
+sample of its windows.

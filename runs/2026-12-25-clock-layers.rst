@@ -13,7 +13,8 @@ the H-tree's centre net (``clock_htree_centre_out``), whose east half was
 routed on M4 instead of M6, with 106 ps of slew at the east quarter node
 (63 ps in release 1.0). Setting the clock range to M5 to M7 ahead of global
 routing (commits 92360a9 and 8ad7de7) did not change the guides. This
-record finds why and gives the change of commit 8ad3ab4. Figures below are
+record shows what the router does under each range and gives the change
+of commit 8ad3ab4. Figures below are
 from global routing run again on the clock tree database of that build
 (``4_cts.odb``), with the SS libraries, the partition's slow view and the
 flow's own constraints; no layout was kept from these runs.
@@ -99,8 +100,12 @@ commit 8ad7de7 stopped: the router's messages go to a file
 that DRT-1231 names lose their wires, and the route runs again, up to three
 tries. Its pin lookup was run on that build's message (it found net7588, the
 net of ``g_grant[1].grant.hd_seq[5]$_DFF_P_/D``) and on a pin name that
-does not exist (it stopped with an error); the recovery itself has not yet
-met DRT-1231 in a build.
+does not exist (it stopped with an error). As first written, ``tee`` took
+the router's ``-output_drc`` as its own option and the ECO of the build of
+8ad3ab4 stopped before routing; commit eddffb4 calls the router through a
+proc. In the build of eddffb4 the recovery met DRT-1231 at the same pin and
+the route completed on its second try (run 2026-12-25-build-eddffb4), with
+the centre net on M6 and a tap spread of 2.6 ps at SS.
 
 4. Script
 =========

@@ -44,6 +44,9 @@ build 3e0b407         uop_queue   signoff      +35.2      0      +4.7       0   
 build 3e0b407         uop_merge   signoff      +20.4      0      +5.4       0         2      2,051 (c)    2026-12-25-build-3e0b407
 build 8ad7de7         uop_merge   eco          +5.2       --     -0.7       --        --     --           2026-12-25-build-3e0b407
 clock layers M6-M7    uop_merge   grt          --         --     --         0         --     --           2026-12-25-clock-layers
+build eddffb4         uop_queue   signoff      +35.2      0      +4.7       0         0      1,797 (c)    2026-12-25-build-eddffb4
+build eddffb4, ECO    uop_merge   eco          +21.0      --     +7.5       --        --     --           2026-12-25-build-eddffb4
+build eddffb4         uop_merge   signoff      +21.0      0      +7.5       0         0      2,045 (c)    2026-12-25-build-eddffb4
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and

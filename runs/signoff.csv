@@ -6,19 +6,19 @@ uop_merge,bench_storm_recovery_uops_per_cycle,8
 uop_merge,bench_uops_per_cycle,8
 uop_merge,bench_workload_end_ns,3438.4
 uop_merge,bench_workload_start_ns,222.4
-uop_merge,cell_area_um2,2053.78
+uop_merge,cell_area_um2,2044.61
 uop_merge,core_area_um2,88957
 uop_merge,die_area_um2,90397.4
 uop_merge,excepted_endpoints,356
 uop_merge,exceptions,16
-uop_merge,hold_slack_ns,0.005662
+uop_merge,hold_slack_ns,0.007516
 uop_merge,max_delays_ns,11.0714
 uop_merge,period_ns,1.0714
-uop_merge,power_mw,407.842
-uop_merge,setup_slack_ns,0.020944
+uop_merge,power_mw,407.792
+uop_merge,setup_slack_ns,0.020952
 uop_merge,synth_cells,10092
 uop_merge,timed_endpoints,10260
-uop_merge,wire_length_um,478780
+uop_merge,wire_length_um,476741
 uop_queue,bench_pattern_116_uops_per_cycle,8
 uop_queue,bench_pattern_2751_uops_per_cycle,8
 uop_queue,bench_pattern_332_uops_per_cycle,8

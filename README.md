@@ -8,39 +8,35 @@ from the three oldest blocks, and the partitions' rotated rows are merged
 onto an eight-slot rename port. It is built in ASAP7 at 933 MHz, with eight
 hardened copies of the partition (64 banks) around an east-west spine.
 
-![The routed unit, build of commit 3e0b407](runs/2026-12-25-build-3e0b407.png)
+![The routed unit, build of commit eddffb4](runs/2026-12-25-build-eddffb4.png)
 
-The picture shows the routed unit of the build of commit 3e0b407 (run
-record `2026-12-25-build-3e0b407`, `make -C flow uop_merge-picture`): the
+The picture shows the routed unit of the build of commit eddffb4 (run
+record `2026-12-25-build-eddffb4`, `make -C flow uop_merge-picture`): the
 banks in dark grey (drawn from the partition's placement, since they have
 no layout), the partitions' cells in blue, the spine's cells in orange and
 the 10 um channels in white between the partition outlines.
 
 ## Status
 
-The latest build is that of commit 3e0b407 (run record
-`2026-12-25-build-3e0b407`). In it the partition (`uop_queue`) ends in
-SIGNOFF PASS and the top (`uop_merge`) in SIGNOFF FAIL, on two DRC markers
-of rule M6.W.3 beside the H-tree's column 0 node. Flat timing across both
-levels meets in func and shift mode at SS and FF, and the partition's
-timing views now agree with flat timing within 10 ps on every class of
-inter-level path at both corners. Every own check passes but the tap
-spread at SS, 16.1 ps against 15 ps. Both causes are found (the run
-record, section 3). The DRC markers come from the H-tree's non-default
-rule, which commit d4a7a54 sets to the layers' own width; no sign-off run
-has read a layout with it yet. The tap spread comes from the global router
-putting the H-tree's centre net on M4 east of the centre; setting the clock
-nets' layer range to M5 to M7 did not change that (run record, section 5),
-and no fix is in the flow. A later build (commit 8ad7de7) stopped in the
-top's ECO on a detailed-routing error (DRT-1231). The unit is therefore not
-signed off. Between 3e0b407 and the head of main the flow changed in
-84781ac (the partition's views keep their dates when their content is the
-same) and d4a7a54 (the H-tree's rule); 92360a9 and 8ad7de7 were taken out
-again (c2ae1a6); the rest is records.
+The latest build is that of commit eddffb4 (run record
+`2026-12-25-build-eddffb4`), signed off at commit 6d433c6, whose only
+change is the pending list. In it the partition (`uop_queue`) and the top
+(`uop_merge`) each end in SIGNOFF PASS, flat timing across both levels
+meets in func and shift mode at SS and FF, the partition's timing views
+agree with flat timing within 10 ps on every class of inter-level path at
+both corners, and every own check passes. `signoff/pending` holds no row.
+Two fixes made the difference to the build of commit 3e0b407: the
+H-tree's non-default rule at the layers' own width (d4a7a54), after which
+the top's DRC deck finds no marker on its sample of 184 of the die's 920
+windows, and the non-leaf clock nets' global routing
+range set to M6 and M7 (8ad3ab4), which keeps the H-tree's centre net on M6
+and took the tap spread at SS from 16.1 to 2.6 ps (run record
+`2026-12-25-clock-layers`). The top's ECO now recovers from DRT-1231 in
+detailed routing, and did so in this build.
 
 Release 1.0 (tag `v1.0`, commit 3820fb0, run record
-`2026-12-25-release-1.0`) is the last build in which both levels passed
-every sign-off check; its own flat timing check failed on the SS hold
+`2026-12-25-release-1.0`) was the previous build in which both levels
+passed every sign-off check; its own flat timing check failed on the SS hold
 agreement of the partition's views, which the views' latest and earliest
 clock-to-output arcs now close (run record `2026-12-25-output-arc-modes`,
 measured on the release 1.0 databases).
@@ -55,23 +51,23 @@ since, with its reason in the specification's section 6.5: the partition's
 
 Timing is at SS with 5% OCV and the specification's uncertainty unless
 stated. The banks have a typical-only model, so their paths, power and IR
-drop are estimates. All figures are from the build of commit 3e0b407
-(`2026-12-25-build-3e0b407`), whose top does not pass sign-off.
+drop are estimates. All figures are from the build of commit eddffb4,
+signed off at commit 6d433c6 (`2026-12-25-build-eddffb4`).
 
 | target | specification | measured |
 |---|---|---|
 | throughput, workload | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +35.2 ps SS, hold +4.7 ps FF |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc (2 markers of M6.W.3); setup +20.4 ps SS, hold +5.4 ps FF |
-| flat timing, func SS / FF | met | setup +19.1 / +295.9 ps, hold +25.7 / +4.7 ps |
-| flat timing, shift SS / FF | met | setup +4,223.5 / +4,463.3 ps, hold +25.7 / +4.7 ps |
-| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -7.8 ps, rows hold at SS) |
-| slew at the partition pins, flat | 320 ps | 222.4 ps worst |
-| tap arrival spread, SS / FF | 15 ps | 16.1 / 14.4 ps (missed at SS) |
-| skew across both levels, SS / FF | 100 ps | 80.3 / 69.6 ps |
-| insertion delay, SS | 595 ps | 464.2 ps |
-| hold buffers, both levels | under 10% of cell area | 6.23% |
-| SLVT, both levels | at most 32% of cells | 11.11% |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +21.0 ps SS, hold +7.5 ps FF |
+| flat timing, func SS / FF | met | setup +20.2 / +292.4 ps, hold +14.4 / +4.7 ps |
+| flat timing, shift SS / FF | met | setup +4,236.9 / +4,471.3 ps, hold +14.4 / +4.7 ps |
+| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -8.0 ps, rows hold at SS) |
+| slew at the partition pins, flat | 320 ps | 227.4 ps worst |
+| tap arrival spread, SS / FF | 15 ps | 2.6 / 2.1 ps |
+| skew across both levels, SS / FF | 100 ps | 63.4 / 48.7 ps |
+| insertion delay, SS | 595 ps | 444.8 ps |
+| hold buffers, both levels | under 10% of cell area | 6.21% |
+| SLVT, both levels | at most 32% of cells | 11.12% |
 | partition utilization | 56% | 54.30% |
 | channels between partitions | at most 10 um | 10.00 um |
 | static IR drop, partition | 1% | 0.54% VDD, 0.66% VSS |
@@ -80,15 +76,15 @@ drop are estimates. All figures are from the build of commit 3e0b407
 | queue read to rename port | 4 cycles | 4 cycles |
 | hold at FF across partition pins | met | met in every class and copy, no path between partitions |
 | cells, partition with 8 banks | about 20,000 | 14,003 placed |
-| cells, top's own | about 10,000 | 10,092 synthesized, 17,335 placed |
-| cells, whole unit | about 170,000 | 129,359 placed |
+| cells, top's own | about 10,000 | 10,092 synthesized, 17,268 placed |
+| cells, whole unit | about 170,000 | 129,292 placed |
 | mutants caught | 85% / 70% | 100% / 100% (top draw) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% |
 
 The tap arrivals and the hold slack at FF of every class of inter-partition
-path, per copy, are in `runs/2026-12-25-build-3e0b407-tap-hold.rst`,
+path, per copy, are in `runs/2026-12-25-build-eddffb4-tap-hold.rst`,
 written by `make -C checks tap-hold-table`. The hand-off views' manifest of
-release 1.0 is `runs/2026-12-25-release-1.0-manifest.rst`, written by
+that build is `runs/2026-12-25-build-eddffb4-manifest.rst`, written by
 `make views`.
 
 ## Closed and open
@@ -97,20 +93,25 @@ Closed: the specification, interface, budgets, integration notes and review
 table; the full-size RTL of both levels, frozen; the self-checking testbench
 (ten runs, all passing) with its reference model, mutants and coverage in
 CI; constraints by mode; both levels through scan, clock tree, routing, ECO
-and GDS with SIGNOFF PASS in release 1.0, including the top's lvs wells
-item, which passes
-since both levels use one tap cell; a buffer at every data pin of the
+and GDS with SIGNOFF PASS in release 1.0 and again in the build of commit
+eddffb4, including the top's lvs wells item, which passes since both
+levels use one tap cell; a buffer at every data pin of the
 partition, so that its views describe its pins as laid out; partition
 views whose setup and hold arcs carry the derates, over the input
 transition, with the top's clock transition at the partition's clock pin
 (run record `2026-12-25-partition-views`), and whose clock-to-output arcs
 give the latest and the earliest arrival, each in a mode of its own, so
 that flat timing and the views agree within 10 ps on every class at SS and
-FF (run records `2026-12-25-output-arc-modes` and
-`2026-12-25-build-3e0b407`); the top's ECO margin down from 50 to 20 ps on
+FF (run records `2026-12-25-output-arc-modes`,
+`2026-12-25-build-3e0b407` and `2026-12-25-build-eddffb4`); the top's ECO margin down from 50 to 20 ps on
 that agreement; the top's far registers clocked beside their leaf buffer,
 which took skew across both levels from 94.7 to 80.3 ps at SS and the top's
-own registers from 110.4 to 56.8 ps; a lockup latch on chain 8 and a shift clock
+own registers from 110.4 to 56.8 ps; the H-tree's rule at the layers' own
+width, after which the deck's sample shows no M6.W.3 marker; the
+non-leaf clock nets' global routing range at M6 and M7, which keeps the
+H-tree on M6 and took the tap spread from 16.1 to 2.6 ps and skew across
+both levels to 63.4 ps at SS; the top ECO's recovery from DRT-1231 in
+detailed routing; a lockup latch on chain 8 and a shift clock
 relation stated in the SDC; flat timing met in both modes at both corners;
 a shift through all nine scan chains on the final netlists; the hand-off
 views with their manifest (`make views`); the tap-arrival and boundary hold
@@ -119,24 +120,19 @@ clean checkout.
 
 Open:
 
-- The top's sign-off (build of 3e0b407) fails on two DRC markers of
-  M6.W.3 beside the H-tree's column 0 node, listed in `signoff/pending`:
-  the H-tree's non-default rule doubled the width on M6, and a vertical
-  jog broke the rule. The deck ran on 184 of 920 windows. Commit d4a7a54
-  keeps double spacing at the layers' own width; no sign-off run has read
-  a layout with it.
-- Tap spread at SS is 16.1 ps against 15 ps in that build (listed in
-  `signoff/pending`): the global router put the H-tree's centre net on M4
-  east of the centre. The clock nets' layer range set to M5 to M7, at the
-  floorplan or ahead of global routing, left the guides as they were; the
-  cause of the router's choice is not established.
-- The top's ECO can stop in detailed routing on DRT-1231 (a pin without
-  an access point, on a net that it did not touch): the build of 8ad7de7
-  did, at `g_grant[1].grant.hd_seq[5]$_DFF_P_/D`. The ECO script has no
-  recovery for it.
-- The skew figure of 80.3 ps leaves 19.7 ps to the limit; the earliest
-  sinks are top registers of the centre group (384.0 ps at SS, against a
-  mean of 420.3 ps).
+- The top's DRC deck ran on a sample of 184 of the die's 920 windows in
+  each run; markers in the other windows would not be seen, and whether
+  the window of the earlier M6.W.3 markers was among them is not known.
+- Why the global router left the clock range M5 to M7 for the H-tree's
+  centre net is not established; the range M6 to M7 keeps it in range in
+  the runs made (run record `2026-12-25-clock-layers`).
+- The ECO's DRT-1231 recovery destroys the wires of the named pin's net
+  and routes again (up to three tries); it met the same pin as the build
+  of 8ad7de7 and routed on its second try. Why that untouched pin loses
+  its access point is not established.
+- The skew figure of 63.4 ps at SS leaves 36.6 ps to the limit; the
+  earliest sinks are partition registers (381.3 ps), the latest a
+  partition register too (444.8 ps).
 - Hold inside the partition at FF is +4.7 ps flat, a thin margin.
 - The partition's views assume 35 / 30 / 25 ps of clock transition at the
   partition's clock pin (SS / TT / FF), taken from the top as built.
@@ -149,8 +145,6 @@ Open:
 - Both levels' timing models carry each clock-to-output arc in two modes
   (latest and earliest); a tool set to one mode times setup and hold from
   one table.
-- Every `make signoff` before commit 84781ac rewrote the partition's views
-  and so restarted the top's flow at synthesis; the build of 3e0b407 did.
 - The scan shift simulation has no cell delays beyond a 50 ps clock-to-Q;
   its `ring_clk` lags `clk` by 1 ns so that chain 8 needs its lockup latch.
 
