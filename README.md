@@ -32,7 +32,8 @@ windows, and the non-leaf clock nets' global routing
 range set to M6 and M7 (8ad3ab4), which keeps the H-tree's centre net on M6
 and took the tap spread at SS from 16.1 to 2.6 ps (run record
 `2026-12-25-clock-layers`). The top's ECO now recovers from DRT-1231 in
-detailed routing, and did so in this build.
+detailed routing, and did so in this build. Between 6d433c6 and the head
+of main only run records, this README and the integration notes changed.
 
 Release 1.0 (tag `v1.0`, commit 3820fb0, run record
 `2026-12-25-release-1.0`) was the previous build in which both levels
