@@ -151,3 +151,9 @@ commit 6d433c6) made its check fail on its bad input, as it must.
 16:11 UTC, commit 6d433c6, same partition database): SIGNOFF PASS, 28
 passed. The figures in ``runs/signoff.csv`` are those of the 14:17 run of
 the partition and the 15:38 run of the top, both with ``--record``.
+
+The build's clone has no locked limits beside it, so its sign-off runs
+report the lock item as not applicable. ``signoff run <level>.toml --only
+lock`` in the project's own checkout, beside the locked limits, passed at
+both levels at commit 9e17672 (2 of 2 items each; a partial run, which
+signs nothing off).
