@@ -52,10 +52,10 @@ signoff:
 levels: top-level
 
 queue-level:
-	$(MAKE) -j1 -C flow uop_queue-views uop_queue-scan-check uop_queue-clock-check
+	$(MAKE) -j1 -C flow uop_queue-views uop_queue-scan-check uop_queue-clock-check uop_queue-spare-check
 
 top-level: queue-level
-	$(MAKE) -j1 -C flow uop_merge-eco uop_merge-tap-check uop_merge-scan-check
+	$(MAKE) -j1 -C flow uop_merge-eco uop_merge-tap-check uop_merge-scan-check uop_merge-spare-check
 
 queue-signoff: queue-level
 	$(SIGNOFF) run signoff/uop_queue.toml -j $(CORES) $(SIGNOFF_ARGS)

@@ -23,6 +23,12 @@ export FLOW_HOME
 # come from make's command line to take effect.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Fill after routing is filler cells only. Decap is placed ahead of detailed
+# routing (flow/decap.tcl), since decap added next to routed wires can break
+# their spacing. The platform appends its decap cells to this list for each
+# further threshold voltage, so it too comes from the command line.
+fill_cells = $(foreach vt,$(1),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 # ----------------------------------------------------------------------------
 # Queue partition
 # ----------------------------------------------------------------------------
@@ -35,14 +41,15 @@ QUEUE_CORES   ?= 8
 QUEUE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(FLOW_DIR)/uop_queue/config.mk \
                  WORK_HOME=$(QUEUE_WORK) NUM_CORES=$(QUEUE_CORES) \
-                 DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
+                 DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(call fill_cells,L R SL)" $(ORFS_ARGS)
 
 QUEUE_PLACE_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,floorplan.tcl pins.tcl pdn.tcl global_place.tcl port_buffers.tcl place.tcl detail_place.tcl) \
-                     $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl
+                     $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl
 QUEUE_CLOCK_HOOKS := $(addprefix $(FLOW_DIR)/uop_queue/,clock_tree.tcl clock_groups.tcl clock_repair.tcl)
+QUEUE_ROUTE_HOOKS := $(FLOW_DIR)/uop_queue/detail_route.tcl $(FLOW_DIR)/decap.tcl
 
 .PHONY: uop_queue-synth uop_queue-floorplan uop_queue-place uop_queue-gp uop_queue-cts \
-        uop_queue-route uop_queue-final uop_queue-eco uop_queue-views uop_queue-clock-check \
+        uop_queue-route uop_queue-final uop_queue-eco uop_queue-views uop_queue-clock-check uop_queue-spare-check \
         uop_queue-scan-check uop_queue-check uop_queue-floorplan-check uop_queue-early uop_queue-clean
 
 # ORFS does not track its settings: a changed config.mk restarts the block,
@@ -60,6 +67,11 @@ $(QUEUE_WORK)/hooks.stamp: $(QUEUE_WORK)/config.stamp $(QUEUE_PLACE_HOOKS)
 
 $(QUEUE_WORK)/clock.stamp: $(QUEUE_WORK)/hooks.stamp $(QUEUE_CLOCK_HOOKS)
 	rm -f $(QUEUE_RESULTS)/[4-6]_*
+	rm -rf $(QUEUE_ECO)
+	touch $@
+
+$(QUEUE_WORK)/route.stamp: $(QUEUE_WORK)/clock.stamp $(QUEUE_ROUTE_HOOKS)
+	rm -f $(QUEUE_RESULTS)/5_2_* $(QUEUE_RESULTS)/5_3_* $(QUEUE_RESULTS)/5_route* $(QUEUE_RESULTS)/6_*
 	rm -rf $(QUEUE_ECO)
 	touch $@
 
@@ -81,7 +93,7 @@ uop_queue-gp: uop_queue-synth $(QUEUE_WORK)/hooks.stamp
 uop_queue-cts: uop_queue-synth $(QUEUE_WORK)/clock.stamp
 	$(QUEUE_ORFS) cts
 
-uop_queue-route: uop_queue-cts
+uop_queue-route: uop_queue-cts $(QUEUE_WORK)/route.stamp
 	$(QUEUE_ORFS) route
 
 uop_queue-final: uop_queue-route
@@ -92,11 +104,16 @@ uop_queue-final: uop_queue-route
 uop_queue-eco: uop_queue-final
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(QUEUE_ECO)/6_final.gds
 
-$(QUEUE_ECO)/6_final.gds: $(QUEUE_RESULTS)/6_final.odb $(FLOW_DIR)/uop_queue/eco.tcl
+# Hold is repaired to this margin (ps) at FF, which keeps the partition's
+# hold inside the flat design above 0 (run record 2026-12-25-build-eddffb4
+# gave +4.7 ps alone and in flat timing).
+QUEUE_ECO_HOLD_MARGIN := 8
+
+$(QUEUE_ECO)/6_final.gds: $(QUEUE_RESULTS)/6_final.odb $(FLOW_DIR)/uop_queue/eco.tcl $(FLOW_DIR)/lib/eco_route.tcl
 	rm -rf $(QUEUE_ECO)
 	$(QUEUE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/uop_queue/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(QUEUE_RESULTS)/6_final.odb ECO_SDC=$(ROOT_DIR)/constraints/uop_queue.func.sdc \
-	    ECO_RESULTS=$(QUEUE_ECO)
+	    ECO_RESULTS=$(QUEUE_ECO) ECO_HOLD_MARGIN=$(QUEUE_ECO_HOLD_MARGIN)
 	$(QUEUE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(QUEUE_ECO)/6_1_fill.sdc $(QUEUE_ECO)/6_final.sdc
 
@@ -174,6 +191,11 @@ uop_queue-clock-check:
 	        REPORT_SDC=$(ROOT_DIR)/constraints/uop_queue.func.sdc REPORT_SPEF=$(QUEUE_ECO)/6_final.spef || exit 1; \
 	done
 
+# Spare clusters of the final database
+uop_queue-spare-check:
+	CHECK_ODB=$(or $(CHECK_ODB),$(QUEUE_ECO)/6_final.odb) openroad -no_splash -no_init -exit \
+	    $(FLOW_DIR)/check_spares.tcl 2>&1 | tee $(QUEUE_WORK)/spare_check.log
+
 # Scan shift through the chain of the final netlist
 uop_queue-scan-check:
 	$(FLOW_DIR)/scan_shift.sh $(or $(SCAN_NETLIST),$(QUEUE_ECO)/6_final.v) \
@@ -206,6 +228,29 @@ ci: uop_queue-check
 
 check-floorplan: uop_queue-place
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile uop_queue-floorplan-check
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile check-floorplan-faults
+
+# The floorplan check on bad copies of the placed partition: a plain flop
+# that is not a spare, and no spare cells. Each must fail with its fault.
+FLOORPLAN_FAULTS := $(QUEUE_WORK)/floorplan_faults
+
+.PHONY: check-floorplan-faults
+check-floorplan-faults:
+	rm -rf $(FLOORPLAN_FAULTS)
+	mkdir -p $(FLOORPLAN_FAULTS)
+	for case in plain_flop no_spares; do \
+	    FAULT_IN=$(QUEUE_RESULTS)/3_place.odb FAULT_OUT=$(FLOORPLAN_FAULTS)/$$case.odb \
+	        openroad -no_splash -no_init -exit $(ROOT_DIR)/tests/cases/$$case.tcl > $(FLOORPLAN_FAULTS)/$$case.make.log 2>&1 || exit 1; \
+	    if $(QUEUE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/check_floorplan.tcl RUN_LOG_NAME_STEM=3_fault_$$case \
+	           CHECK_ODB=$(FLOORPLAN_FAULTS)/$$case.odb > $(FLOORPLAN_FAULTS)/$$case.log 2>&1; then \
+	        echo "FAIL check-floorplan-faults: check_floorplan passed on $$case"; exit 1; \
+	    fi; \
+	done
+	grep -q "^FAULT stray_flop (DFFHQNx1_ASAP7_75t_R) is not a scan flop" $(FLOORPLAN_FAULTS)/plain_flop.log || \
+	    { echo "FAIL check-floorplan-faults: no fault on the stray flop"; exit 1; }
+	grep -q "^FAULT spares: no spare_\* cluster" $(FLOORPLAN_FAULTS)/no_spares.log || \
+	    { echo "FAIL check-floorplan-faults: no fault on the missing spares"; exit 1; }
+	echo "PASS check-floorplan-faults: check_floorplan failed on both bad copies"
 
 early-inputs: uop_queue-early $(if $(wildcard $(FLOW_DIR)/uop_merge/Makefile.inc),uop_merge-early)
 

@@ -3,6 +3,7 @@
 # ============================================================================
 # Run through ORFS (make run) with CHECK_ODB set; exits 1 on any fault.
 
+source [file join [file dirname [info script]] lib common.tcl]
 read_db $::env(CHECK_ODB)
 
 set block  [ord::get_db_block]
@@ -31,6 +32,9 @@ set utilization_min 46.0
 set slvt_max        32.0
 set halo            [expr {min($::env(MACRO_ROWS_HALO_X), $::env(MACRO_ROWS_HALO_Y))}]
 set top_layer       M6
+set spare_reach     25.0
+set spare_share_min 1.0
+set spare_share_max 2.0
 
 # ----------------------------------------------------------------------------
 # Utilization and threshold voltage
@@ -180,9 +184,12 @@ proc source_port {net} {
     return ""
 }
 
+# Spare flops (spare_*) are plain flops on purpose. A metal fix that uses
+# one takes it off its tie cell, and no chain may pass through it before.
 set flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
         fault "[$inst getName] ($master) is not a scan flop"
     }
@@ -238,6 +245,12 @@ while {$net ne "NULL"} {
 if {$chain != $flops || !$ended} {
     fault "scan chain from scan_in passes $chain of $flops flops and [expr {$ended ? "ends" : "does not end"}] at scan_out"
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+incr faults [check_spares $spare_reach $spare_share_min $spare_share_max]
 
 # ----------------------------------------------------------------------------
 # Summary

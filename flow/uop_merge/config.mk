@@ -79,7 +79,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PLACE_DENSITY          = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/place.tcl
 
 # Repair aims at half the slew limit. The spine's nets run up to 200 um to a
@@ -113,6 +113,9 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Decap goes in once global routing and its repairs are done.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final

@@ -87,3 +87,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Decap goes in once global routing and its repairs are done.
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route.tcl

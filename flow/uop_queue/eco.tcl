@@ -7,6 +7,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join $::env(FLOW_ROOT) flow lib eco_route.tcl]
 
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
@@ -40,12 +41,18 @@ foreach inst [$block getInsts] {
 # the partition's views does not see of the flat design.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 
-if {$setup_before < $setup_margin || $hold_before < 0} {
-    remove_fillers
+# A hold margin (ECO_HOLD_MARGIN, ps) keeps the fast corner's hold inside
+# the partition, which reads 4 to 6 ps worse in flat timing than alone.
+# Repaired endpoints also lose about 3 ps once their nets are routed and
+# extracted (the top's ECO in the build of commit f78f2d1).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+    remove_filler_cells $block
     set_dont_use $::env(DONT_USE_CELLS)
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp
-    repair_timing -hold -hold_margin 2
+    repair_timing -hold -hold_margin $hold_margin
 
     # Only new and resized cells move.
     set changed {}
@@ -82,12 +89,12 @@ if {$setup_before < $setup_margin || $hold_before < 0} {
     utl::info FLW 752 "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets rerouted"
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    eco_detailed_route $block
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
 } else {
-    utl::info FLW 753 "eco: no setup or hold miss, the database is kept"
+    utl::info FLW 753 "eco: setup and hold within their margins, the database is kept"
 }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl -- scan chain and supplies after global placement
+# global_place.tcl -- scan chain, supplies and spares after global placement
 # ============================================================================
 
 source [file join $::env(FLOW_ROOT) flow scan_stitch.tcl]
@@ -7,3 +7,6 @@ source [file join $::env(FLOW_ROOT) flow uop_queue port_buffers.tcl]
 
 # Port and timing buffers of global placement join the grid
 global_connect
+
+# Spare clusters
+source [file join $::env(FLOW_ROOT) flow spares.tcl]
