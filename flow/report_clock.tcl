@@ -45,8 +45,9 @@ foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
     set tap_arrival [expr {min($tap_arrival, ([arrival $pin max] + [arrival $pin min]) / 2.0)}]
 }
 
+# Registers on a clock only: spare flops have their clock pins tied low.
 set latencies {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     set latency [expr {([arrival $pin max] + [arrival $pin min]) / 2.0 - $tap_arrival}]
     lappend latencies [list $latency [get_full_name $pin]]
 }
@@ -72,7 +73,7 @@ if {$corner eq "slow" && $latest > $insertion_limit} {
 
 set worst_slew 0.0
 set over       0
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     if {[string match */?clk [get_full_name $pin]]} {
         continue
     }

@@ -79,11 +79,13 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 # TT view, so the limit is applied at SS, the slower corner. In the release
 # build's first ECO two status-frame registers read 63.3 and 62.4 ps at TT
 # (72.1 and 71.2 ps here), 42 um from their BUFx8 leaf buffer, and the next
-# clock pin read 52.5 ps here.
+# clock pin read 52.5 ps here. Spare flops' clock pins are tied low and left
+# out.
 set clock_slew_limit 60.0
 proc clock_slew_misses {limit} {
     set drivers {}
     foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match spare_* [get_full_name $pin]]} continue
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew <= $limit} continue
         set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
