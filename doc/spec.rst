@@ -489,6 +489,54 @@ to 5 bits              so bits 9 to 5 left the partition on pins that drove
                        full 10-bit sequence number.
 =====================  ========================================================
 
+6.6 Spare cells and decap
+-------------------------
+
+Both levels hold clusters of spare cells for a later metal-only fix. The
+clusters are created after global placement, and every register lies within
+25 um of a cluster's centre. Sites are taken from a 4 um grid, each covering
+the most registers still uncovered within 20 um, which leaves 5 um for
+legalization. Further clusters are then added, each farthest from the
+others, until the spares hold 1.3% of the level's cell area at global
+placement. The top also places one beside the flush ports, two at the ends
+of the rename port's run on the east edge, and one 3 um outside the middle
+of each edge of the scheduler's centre group (the order-table and take-loop
+registers), with none inside that group, whose grant registers' pins are
+already hard to reach. A cluster holds the cells listed below.
+
+============  =====  ====================================================
+cell          count  use
+============  =====  ====================================================
+DFFHQNx1      2      flip-flop without scan
+NAND2x1       1
+NOR2x1        1
+INVx2         2
+BUFx2         2
+AO22x1        1      2:1 mux with an inverter on the select, since the
+                     library has no mux cell
+AOI21x1       1
+OAI21x1       1
+TIELOx1       1      ties every input of the cluster low
+============  =====  ====================================================
+
+Cluster n consists of ``spare_<n>_<role>`` (``dff0``, ``nand0``, ``mux0``
+and so on) and its tie cell ``spare_<n>_tie``, which drives the net
+``spare_<n>_low``. Every input is tied low, the flip-flops' clock pins too,
+so that neither a clock tree nor a scan chain reaches a spare. The gates,
+the tie cell and the tie net are dont_touch. The flip-flops are not, because
+a dont_touch flip-flop stops the clock tree builder. The floorplan check
+exempts ``spare_*`` from the scan rules and holds the clusters to this mix,
+to the tie, to the 25 um reach and to 1 to 2% of the cell area.
+
+Decap cells are placed once global routing and its repairs are done, ahead
+of detailed routing, because decap added next to routed wires can break
+their spacing. Gaps in the rows within 8 um of the bank row (partition) or
+in the box of the scheduler's centre group widened by 5 um (top) take decap
+over 70% of their width, and other gaps over 40%. Each gap keeps at least 10
+sites (0.54 um) free at its east end for the ECO's buffers. Fill after
+routing is filler cells only, and both levels' ECOs remove and replace
+filler cells only, so that the decap placed before routing stays.
+
 7. Clock distribution
 =====================
 
@@ -742,14 +790,21 @@ run                    content
 The unknown-value checks of the bench have no effect under Verilator, which
 has no X. The four-state check is the Icarus run of section 12.2.
 
-Mutant runs with the default draw catch 30 of 30 mutants and 20 of 20 in
-control logic. The draws of seeds 2 and 3 each leave one survivor, the same
-line of the tag store: the close enable of an entry stuck at 1. The entry at
-the open row then takes the open block's last slot in every cycle, and the
-value is either rewritten at the block's real close or equal to what the
-entry already holds, so no pin can show it. The proof did not finish on a
-design of this size, so the survivor stands, with this reasoning, as a known
-weakness of the bench rather than a proved equivalence.
+Each level makes its own draw of mutants in its own RTL. At commit
+81e5975 the top's default draw catches 30 of 30 mutants and 20 of 20 in
+control logic, and the partition's catches 29 of 30 and 20 of 20. The
+partition's survivor is the line that the top's draws of seeds 2 and 3 also
+leave: the close enable of one tag-store entry (entry 52 in the partition's
+draw) stuck at 1. The entry at the open row then takes the open block's
+last slot in every cycle. The value is either rewritten at the block's real
+close or equal to what the entry already holds, and only two reads see the
+entry: the push, which takes complete blocks only, and the head read of a
+granted row, which the order table grants only after that row's push. No
+stimulus that the interface allows can therefore show it at a pin. The
+partition's proof reports the mutant as not equivalent, because at the
+partition's own pins the grant word is free and may name an open row,
+which the top never does. The survivor stands, with this reasoning, as a
+known weakness of the bench rather than a proved equivalence.
 
 12.2 Other checks
 -----------------

@@ -270,6 +270,24 @@ uop_merge-picture:
 	    --width 1400 --png $(PICTURE_PNG)
 
 # ----------------------------------------------------------------------------
+# Windows covered by sampled drc runs
+# ----------------------------------------------------------------------------
+.PHONY: drc-coverage
+
+BANK_LEF       := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+COVERAGE_LEVEL ?= uop_merge
+COVERAGE_DEF   ?= $(if $(filter uop_queue,$(COVERAGE_LEVEL)),$(QUEUE_ECO),$(TOP_ECO))/6_final.def
+COVERAGE_LEF   ?= $(if $(filter uop_queue,$(COVERAGE_LEVEL)),$(BANK_LEF),$(QUEUE_VIEWS)/uop_queue.lef)
+COVERAGE_SEEDS ?= 0=$(ROOT_DIR)/build/signoff/$(COVERAGE_LEVEL)
+COVERAGE_RST   ?= $(ROOT_DIR)/build/$(COVERAGE_LEVEL)_drc_coverage.rst
+
+# Each further seed is a folder of signoff run --only drc --seed N --out FOLDER,
+# given as N=FOLDER.
+drc-coverage:
+	python3 $(FLOW_DIR)/drc_coverage.py --def $(COVERAGE_DEF) --lef $(COVERAGE_LEF) --seed $(COVERAGE_SEEDS) \
+	    --rst $(COVERAGE_RST)
+
+# ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 
