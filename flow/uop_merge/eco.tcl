@@ -46,6 +46,7 @@ set slew_before  [sta::max_slew_violation_count]
 utl::info FLW 751 [format "eco: start, setup %.1f ps, hold %.1f ps, %d slew misses" $setup_before $hold_before $slew_before]
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib eco_route.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib eco_repair.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -114,14 +115,14 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before
         utl::info FLW 758 "eco: clock driver $name now [lindex $sizes [expr {$index + 1}]]"
     }
     if {$slew_before > 0} {
-        repair_design -slew_margin $slew_margin
+        eco_repair slew repair_design -slew_margin $slew_margin
         utl::info FLW 755 "eco: [sta::max_slew_violation_count] slew misses after slew repair"
     }
     # Buffer removal is left out: on the routed top it crashed OpenROAD 26Q2
     # (signal 11 in Resizer::stitchTrees, from UnbufferMove) at its first
     # endpoint, g_grant[0].grant.hd_seq[5]. The routed design's buffers are
     # kept; sizing, pin swaps and new buffers remain.
-    repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp -skip_buffer_removal
+    eco_repair setup repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp -skip_buffer_removal
     # Decode inputs run from the die edge straight into the partitions,
     # which close their hold inside against the partition budget. Their
     # nets are held while hold is repaired, as after the clock tree
@@ -139,7 +140,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before
         }
     }
     set_dont_touch $decode_nets
-    repair_timing -hold -hold_margin $hold_margin
+    eco_repair hold repair_timing -hold -hold_margin $hold_margin
     unset_dont_touch $decode_nets
 
     # Only new and resized cells move.
