@@ -478,7 +478,66 @@ throughout, and enabling returns none. The error bits are cleared only by a
 core reset. The ring ports have a 5 ns budget against the ``ring_clk``
 reference latency of section 2.
 
-8. Known misses
+8. Spare cells and decap
+========================
+
+8.1 Spare clusters
+------------------
+
+Both levels hold clusters of spare cells in their base layers for a
+metal-only fix. Each cluster holds two flip-flops without scan
+(DFFHQNx1), a NAND2, a NOR2, two inverters, two buffers, an AO22 that
+serves as a 2:1 mux with one of the inverters on its select, an AOI21, an
+OAI21 and a tie-low cell. Cluster n is named ``spare_<n>_<role>``, with
+its tie cell ``spare_<n>_tie`` driving ``spare_<n>_low``, and every input
+of the cluster, the flip-flops' clock pins included, is on that net. The
+rules by which the flow places them are given in *Micro-op merge unit:
+specification*, section 6.6. The clusters of the release 1.1 build (run
+2026-12-25-release-1.1) are listed below. Each partition copy holds the
+partition's clusters.
+
+=========  ========  ========  ================  ==========================
+level      clusters  area      share of cells    farthest register
+=========  ========  ========  ================  ==========================
+partition  14        20.0 um2  1.10%             22.2 um
+top        23        32.9 um2  1.58%             21.0 um
+=========  ========  ========  ================  ==========================
+
+The top's clusters include one beside the flush ports, two at the ends of
+the rename port's run on the east edge and four just outside the
+scheduler's centre group. A fix reaches a spare by taking its inputs off
+the tie net and joining them, and its unused output, to the fix's nets on
+the metal and via layers only. A spare flip-flop that a fix uses has its
+clock pin moved from the tie net to a leaf net of the clock tree nearby,
+and its timing and the leaf's skew must then be checked again. No spare is
+on a scan chain, so a fix that adds state leaves that state out of scan.
+The gates, tie cells and tie nets are dont_touch in the databases, so the
+timing repair of the flow and of the ECOs leaves them as placed. The
+metal-only ECO flow itself is not part of this release.
+
+8.2 Decap
+---------
+
+Decap cells are placed ahead of detailed routing, the bank rows and the
+scheduler's centre group first, and fill after routing is filler cells
+only. The decap of both levels, as fill after routing in the build of
+commit eddffb4 and as placed ahead of routing in release 1.1, is listed
+below.
+
+=========  ============================  ============================
+level      build of eddffb4 (as fill)    release 1.1 (before routing)
+=========  ============================  ============================
+partition  2,643.2 um2, 11,807 cells     1,095.9 um2, 4,969 cells
+top        23,012.5 um2, 82,408 cells    9,086.2 um2, 35,937 cells
+=========  ============================  ============================
+
+Decap now takes at most 70% of a gap in the priority regions and 40%
+elsewhere, so it holds less than half of its former area, and the rest of
+each gap holds filler cells. The kit's Liberty has no decap cell, so
+sign-off's power counts no leakage for them, and the static IR figures do
+not depend on them.
+
+9. Known misses
 ===============
 
 The sign-off command gives SIGNOFF PASS at both levels in the build of

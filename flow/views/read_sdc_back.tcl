@@ -5,7 +5,8 @@
 # (hand-off Liberty that the netlist instantiates, may be empty),
 # READBACK_NETLIST, READBACK_DESIGN, READBACK_SPEF, READBACK_SDC and
 # READBACK_RESULT, the file that takes the worst slacks. Exits 1 on any
-# error or warning from the hand-off files and on any check_setup finding.
+# error or warning from the hand-off files and on any check_setup finding
+# other than the spare flops' tied clock pins.
 
 proc fail {message} {
     puts "FAIL read_sdc_back: $message"
@@ -73,12 +74,14 @@ report_parasitic_annotation
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 
-sta::redirect_string_begin
-check_setup -verbose
-set findings [string trim [sta::redirect_string_end]]
-if {$findings ne ""} {
-    puts $findings
-    fail "check_setup: [lindex [split $findings \n] 0]"
+# The checks of check_setup, with the spare flops' clock pins left out,
+# since they are tied low until a metal fix uses them
+foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects [lsearch -all -inline -not -glob [lrange $problem 1 end] spare_*]
+    if {[llength $objects]} {
+        puts [join [concat [list [lindex $problem 0]] [lrange $objects 0 9]] "\n  "]
+        fail "check_setup: [lindex $problem 0] ([llength $objects] objects apart from spare flops)"
+    }
 }
 
 set endpoints [llength [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1]]
