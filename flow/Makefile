@@ -262,12 +262,14 @@ early-inputs: uop_queue-early $(if $(wildcard $(FLOW_DIR)/uop_merge/Makefile.inc
 PICTURE_GDS ?= $(TOP_ECO)/6_final.gds
 PICTURE_DEF ?= $(QUEUE_ECO)/6_final.def
 PICTURE_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+PICTURE_TOP ?= $(TOP_ECO)/6_final.def
 PICTURE_PNG ?= $(TOP_WORK)/uop_merge.png
 
-# The banks have no layout, so they are drawn from the partition DEF.
+# The banks have no layout, so they are drawn from the partition DEF. Spare
+# clusters are marked in red from both DEFs.
 uop_merge-picture:
 	python3 $(FLOW_DIR)/unit_image.py --gds $(PICTURE_GDS) --def $(PICTURE_DEF) --lef $(PICTURE_LEF) \
-	    --width 1400 --png $(PICTURE_PNG)
+	    --top-def $(PICTURE_TOP) --width 1400 --png $(PICTURE_PNG)
 
 # ----------------------------------------------------------------------------
 # Windows covered by sampled drc runs

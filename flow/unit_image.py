@@ -18,6 +18,10 @@ BOUNDARY = db.LayerInfo(100, 0)
 BANK    = db.LayerInfo(1000, 0)
 OUTLINE = db.LayerInfo(1001, 0)
 DIE     = db.LayerInfo(1002, 0)
+SPARE   = db.LayerInfo(1003, 0)
+
+# Side of a spare cluster's marker (um)
+SPARE_MARK = 4.0
 
 PHYSICAL_ONLY = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
@@ -32,11 +36,12 @@ parser.add_argument("--gds", required=True, help="merged GDS of the top")
 parser.add_argument("--def", dest="def_file", required=True, help="DEF of the partition")
 parser.add_argument("--lef", nargs="+", required=True, help="LEF of the bank macros")
 parser.add_argument("--partition", default="uop_queue")
+parser.add_argument("--top-def", help="DEF of the top, for its spare clusters")
 parser.add_argument("--width", type=int, default=1400, help="pixels")
 parser.add_argument("--png", required=True)
 args = parser.parse_args()
 
-for path in [args.gds, args.def_file, *args.lef]:
+for path in [args.gds, args.def_file, *args.lef, *([args.top_def] if args.top_def else [])]:
     if not os.path.isfile(path):
         fail(f"missing input {path}")
 
@@ -93,6 +98,25 @@ for statement in components.group(1).split(";"):
     banks[name] = (master, db.DBox(left, bottom, left + width, bottom + height))
 if not banks:
     fail(f"{args.def_file}: no placed block macro")
+
+
+# Centre of each spare cluster (spare_<n>_*) of a DEF, in um
+def spare_centres(path):
+    with open(path) as stream:
+        text = stream.read()
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    members = {}
+    for statement in section.split(";"):
+        found = placement.search(statement)
+        cluster = re.match(r"spare_(\d+)_", found.group(1)) if found else None
+        if cluster:
+            members.setdefault(cluster.group(1), []).append((int(found.group(3)) / scale, int(found.group(4)) / scale))
+    return [(sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)) for points in members.values()]
+
+
+partition_spares = spare_centres(args.def_file)
+top_spares = spare_centres(args.top_def) if args.top_def else []
 
 # ----------------------------------------------------------------------------
 # Merged GDS
@@ -163,6 +187,10 @@ for master, box in banks.values():
 partition.shapes(layout.insert_layer(OUTLINE)).insert(outline)
 die = top.dbbox()
 top.shapes(layout.insert_layer(DIE)).insert(die)
+spare_layer = layout.insert_layer(SPARE)
+for cell, centres in ((partition, partition_spares), (top, top_spares)):
+    for x, y in centres:
+        cell.shapes(spare_layer).insert(db.DBox(x - SPARE_MARK / 2, y - SPARE_MARK / 2, x + SPARE_MARK / 2, y + SPARE_MARK / 2))
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -198,6 +226,7 @@ show(f"{boundary_source} #2..3",             0x6f95c8, 0x6f95c8, 0, 1)
 show(f"{boundary_source} #1..2",             0xdc7f22, 0xdc7f22, 0, 1)
 show(f"{BANK.layer}/{BANK.datatype}",        0x505050, 0x202020, 0, 1)
 show(f"{DIE.layer}/{DIE.datatype}",          0xffffff, 0x000000, 1, 2)
+show(f"{SPARE.layer}/{SPARE.datatype}",      0xd02020, 0x800000, 0, 1)
 
 frame = die.enlarged(die.width() * 0.005, die.width() * 0.005)
 height = round(args.width * frame.height() / frame.width())
@@ -205,4 +234,5 @@ view.zoom_box(frame)
 view.save_image_with_options(args.png, args.width, height, 0, 0, 0, frame, False)
 
 print(f"unit_image: {args.png} {args.width} x {height} px, {copies} x {args.partition} "
-      f"with {len(banks)} banks and {partition_cells} cells, {top_cells} cells in {top.name}")
+      f"with {len(banks)} banks, {partition_cells} cells and {len(partition_spares)} spare clusters, "
+      f"{top_cells} cells and {len(top_spares)} spare clusters in {top.name}")
