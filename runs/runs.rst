@@ -47,6 +47,9 @@ clock layers M6-M7    uop_merge   grt          --         --     --         0   
 build eddffb4         uop_queue   signoff      +35.2      0      +4.7       0         0      1,797 (c)    2026-12-25-build-eddffb4
 build eddffb4, ECO    uop_merge   eco          +21.0      --     +7.5       --        --     --           2026-12-25-build-eddffb4
 build eddffb4         uop_merge   signoff      +21.0      0      +7.5       0         0      2,045 (c)    2026-12-25-build-eddffb4
+release 1.1           uop_queue   signoff      +28.0      0      +7.7       0         0      1,817 (c)    2026-12-25-release-1.1
+release 1.1, ECO      uop_merge   eco          +21.0      --     +8.3       --        --     --           2026-12-25-release-1.1
+release 1.1           uop_merge   signoff      +21.0      0      +8.3       0         0      2,079 (c)    2026-12-25-release-1.1
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and
