@@ -15,12 +15,12 @@ on the control ring's ``ring_clk`` at 100 MHz. Its ports and transfer rules
 are given in *Micro-op merge unit: interface*, which is normative. These
 notes give what core integration needs beyond them.
 
-Every measured figure below comes from the build of commit eddffb4 (run
-2026-12-25-build-eddffb4), signed off at commit 6d433c6, whose only change
-is the list of pending items. Its partition database is that of the build
-of commit 3e0b407, whose partition flow inputs are the same; its top was
-built again from the clock tree. Release 1.0 (run 2026-12-25-release-1.0,
-commit 3820fb0) was the previous build signed off at both levels.
+Every measured figure below comes from release 1.1, the build of commit
+5b962d8 from a clean checkout (run 2026-12-25-release-1.1), in which both
+levels end in SIGNOFF PASS; its hand-off views were written at commit
+1473b0c, whose changes after 5b962d8 touch no flow stage. The build of
+commit eddffb4 (run 2026-12-25-build-eddffb4) and release 1.0 (run
+2026-12-25-release-1.0, commit 3820fb0) came before.
 
 1. Hand-off views
 =================
@@ -106,16 +106,16 @@ late arrival under the 5% OCV derate, and the mean is taken over the
 registers of that clock at the level concerned. At the top these are the
 top's own registers, whose local trees are built to clock them together with
 the partitions' registers. The table gives this reference latency in each
-corner, as ``make views`` measured it on the final database and SPEF of the
-build of commit eddffb4 (run 2026-12-25-build-eddffb4). The two modes give
-the same figures.
+corner, as ``make views`` measured it on the final database and SPEF of
+release 1.1 (run 2026-12-25-release-1.1). The two modes give the same
+figures.
 
 =========  ============  ========  ========  ========
 level      clock         SS        TT        FF
 =========  ============  ========  ========  ========
-top        ``clk``       382.0 ps  288.3 ps  234.7 ps
-top        ``ring_clk``  323.9 ps  226.7 ps  174.8 ps
-partition  ``clk``       195.6 ps  139.9 ps  108.4 ps
+top        ``clk``       375.8 ps  283.3 ps  230.5 ps
+top        ``ring_clk``  327.5 ps  230.0 ps  178.3 ps
+partition  ``clk``       196.8 ps  140.5 ps  108.7 ps
 =========  ============  ========  ========  ========
 
 The partition's figure counts from its tap and applies to its own hand-off
@@ -128,8 +128,8 @@ register of the top in the sign-off of the same build is given below.
 ============  ========  ========  ========  ===============
 clock         SS        TT        FF        port registers
 ============  ========  ========  ========  ===============
-``clk``       19.1 ps   12.5 ps   11.2 ps   654
-``ring_clk``  16.6 ps   18.0 ps   20.4 ps   6 (7 in shift)
+``clk``       10.8 ps   9.5 ps    8.7 ps    654
+``ring_clk``  22.2 ps   23.1 ps   24.9 ps   6 (7 in shift)
 ============  ========  ========  ========  ===============
 
 The core's clock tree must balance the unit's ``clk`` pin as a sink with its
@@ -217,8 +217,8 @@ taken from ring cycle 3.
 The testbench's ``reset_traffic`` and ``reset_handshake`` runs check these
 rules, at the minimum reset lengths among others, and its ``credits`` run
 checks the largest rename pool. All ten runs passed on the RTL and on the
-final netlist in the top's sign-off of the build of commit eddffb4 (run
-2026-12-25-build-eddffb4).
+final netlist in the top's sign-off of release 1.1 (run
+2026-12-25-release-1.1).
 
 3.3 Flush
 ---------
@@ -308,8 +308,8 @@ ports                                                y
 The unit routes signals on M1 to M7 and its power grid on M8 and M9, so it
 leaves no layer free for the core's signals over it. The partitions inside
 have all 837 signal pins on M5 and their power pins on M6, as the
-partition's abstract of the build of commit eddffb4 (run
-2026-12-25-build-eddffb4) gives them.
+partition's abstract of release 1.1 (run 2026-12-25-release-1.1) gives
+them.
 
 5. Power
 ========
@@ -348,7 +348,8 @@ the drops of the two levels add (*Micro-op merge unit: specification*, section 9
 typical corner's 0.7 V that is 7, 14 and 21 mV. The drop of the package and
 of the core's grid above the bumps is not included and belongs to the
 core's own share. The drops measured by the sign-off of each level in the
-build of commit eddffb4 (run 2026-12-25-build-eddffb4) are given below.
+release 1.1 (run 2026-12-25-release-1.1) are given below, the same to
+0.01% as in the build of commit eddffb4.
 
 ==================================  ======  =================  =================
 level                               budget  VDD                VSS
@@ -364,10 +365,10 @@ The power behind it is listed below.
 ==================================  ==========  ====================================================
 item                                power       source
 ==================================  ==========  ====================================================
-whole unit, workload, TT            407.8 mW    top sign-off, build of commit eddffb4 (run
-                                                2026-12-25-build-eddffb4)
-each partition, workload, TT        49.55 mW    partition sign-off, build of commit eddffb4
-                                                (run 2026-12-25-build-eddffb4)
+whole unit, workload, TT            407.8 mW    top sign-off, release 1.1 (run
+                                                2026-12-25-release-1.1)
+each partition, workload, TT        49.55 mW    partition sign-off, release 1.1 (run
+                                                2026-12-25-release-1.1)
 each bank, as budgeted              0.6 mW      specification
 ==================================  ==========  ====================================================
 
@@ -385,8 +386,8 @@ from a run without cell delays, so glitch power is left out.
 The unit has nine scan chains. Chain c (0 to 7) runs through partition c
 alone, and chain 8 through the top's own registers, the core clock's first
 and the ring clock's last. The flow stitches each chain in placement order
-after global placement. The chains of the build of commit eddffb4 (run
-2026-12-25-build-eddffb4) are listed below, from the scan reports of both
+after global placement. The chains of release 1.1 (run
+2026-12-25-release-1.1) are listed below, from the scan reports of both
 levels. The shift simulation of that build passed through all nine chains
 on the final netlist.
 
@@ -540,14 +541,13 @@ not depend on them.
 9. Known misses
 ===============
 
-The sign-off command gives SIGNOFF PASS at both levels in the build of
-commit eddffb4 (run 2026-12-25-build-eddffb4), and every one of the
-project's own checks of that build passes: flat timing in both modes at SS
-and FF (worst setup +20.2 ps at SS, hold +4.7 ps at FF) with flat timing
-and the views within 10 ps on every class, the flat clock tree, the cell
-share, the IR sum of both levels, the read-to-rename latency, the
-four-state simulation, the boundary hold table, the table of tap arrivals
-and inter-partition hold at FF, and the partition wells. No known miss is
-listed. The thin margins and the open items are kept in the README: hold
-inside the partition at FF is +4.7 ps flat, and the top's DRC deck ran on a
-sample of its windows.
+The sign-off command gives SIGNOFF PASS at both levels in release 1.1 (run
+2026-12-25-release-1.1), and every one of the project's own checks of that
+build passes: flat timing in both modes at SS and FF (worst setup +18.3 ps
+at SS, hold +7.7 ps at FF) with flat timing and the views within 10 ps on
+every class, the flat clock tree, the cell share, the IR sum of both
+levels, the read-to-rename latency, the four-state simulation, the
+boundary hold table, the table of tap arrivals and inter-partition hold at
+FF, and the partition wells. No known miss is listed. The skew across both
+levels at SS is 77.6 ps, within the 100 ps limit, and the open items are
+kept in the README.

@@ -16,4 +16,5 @@ listed below.
 release  commit built  run record                   date
 =======  ============  ===========================  ==========
 1.0      3820fb0       2026-12-25-release-1.0       2026-12-25
+1.1      5b962d8       2026-12-25-release-1.1       2026-12-25
 =======  ============  ===========================  ==========
