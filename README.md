@@ -8,39 +8,38 @@ from the three oldest blocks, and the partitions' rotated rows are merged
 onto an eight-slot rename port. It is built in ASAP7 at 933 MHz, with eight
 hardened copies of the partition (64 banks) around an east-west spine.
 
-![The routed unit, build of commit eddffb4](runs/2026-12-25-build-eddffb4.png)
+![The routed unit, release 1.1](runs/2026-12-25-release-1.1.png)
 
-The picture shows the routed unit of the build of commit eddffb4 (run
-record `2026-12-25-build-eddffb4`, `make -C flow uop_merge-picture`): the
-banks in dark grey (drawn from the partition's placement, since they have
-no layout), the partitions' cells in blue, the spine's cells in orange and
-the 10 um channels in white between the partition outlines.
+The picture shows the routed unit of release 1.1 (run record
+`2026-12-25-release-1.1`, `make -C flow uop_merge-picture`): the banks in
+dark grey (drawn from the partition's placement, since they have no
+layout), the partitions' cells in blue, the spine's cells in orange, the
+10 um channels in white between the partition outlines, and the spare
+clusters as red squares.
 
 ## Status
 
-The latest build is that of commit eddffb4 (run record
-`2026-12-25-build-eddffb4`), signed off at commit 6d433c6, whose only
-change is the pending list. In it the partition (`uop_queue`) and the top
+Release 1.1 is the build of commit 5b962d8 from a clean checkout (run
+record `2026-12-25-release-1.1`; releases are listed in
+`runs/releases.rst`). In it the partition (`uop_queue`) and the top
 (`uop_merge`) each end in SIGNOFF PASS, flat timing across both levels
 meets in func and shift mode at SS and FF, the partition's timing views
-agree with flat timing within 10 ps on every class of inter-level path at
-both corners, and every own check passes. `signoff/pending` holds no row.
-Two fixes made the difference to the build of commit 3e0b407: the
-H-tree's non-default rule at the layers' own width (d4a7a54), after which
-the top's DRC deck finds no marker on its sample of 184 of the die's 920
-windows, and the non-leaf clock nets' global routing
-range set to M6 and M7 (8ad3ab4), which keeps the H-tree's centre net on M6
-and took the tap spread at SS from 16.1 to 2.6 ps (run record
-`2026-12-25-clock-layers`). The top's ECO now recovers from DRT-1231 in
-detailed routing, and did so in this build. Between 6d433c6 and the head
-of main only run records, this README and the integration notes changed.
+agree with flat timing within 10 ps on every class, and every own check
+passes. `signoff/pending` holds no row. New in this release: clusters of
+spare cells at both levels (14 in each partition copy, 23 in the top),
+decap placed ahead of detailed routing with filler-only fill in the flow
+and both ECOs, a hold margin of 8 ps in the partition's ECO (flat FF hold
++7.7 ps, +4.7 ps before), the top ECO's recovery from RSZ-0074, and a
+record of the DRC deck's windows over several draws. The skew across both
+levels at SS, 77.6 ps, meets the specification's 100 ps but is above the
+70 ps that this release aimed to keep (see Open). Between 5b962d8 and
+the head of main, the hand-off SDC read-back (`make views`), the layout
+picture, documents and run records changed; no flow stage or sign-off
+input.
 
-Release 1.0 (tag `v1.0`, commit 3820fb0, run record
-`2026-12-25-release-1.0`) was the previous build in which both levels
-passed every sign-off check; its own flat timing check failed on the SS hold
-agreement of the partition's views, which the views' latest and earliest
-clock-to-output arcs now close (run record `2026-12-25-output-arc-modes`,
-measured on the release 1.0 databases).
+Release 1.0 (commit 3820fb0, run record `2026-12-25-release-1.0`) and the
+build of commit eddffb4 (run record `2026-12-25-build-eddffb4`) came
+before.
 
 RTL freeze is declared at commit 049d032, with the partition outline of
 104 x 69.12 um and the top's die of 456 x 198.24 um (*Micro-op merge unit:
@@ -52,41 +51,46 @@ since, with its reason in the specification's section 6.5: the partition's
 
 Timing is at SS with 5% OCV and the specification's uncertainty unless
 stated. The banks have a typical-only model, so their paths, power and IR
-drop are estimates. All figures are from the build of commit eddffb4,
-signed off at commit 6d433c6 (`2026-12-25-build-eddffb4`).
+drop are estimates. All figures are from release 1.1, the build of commit
+5b962d8 (`2026-12-25-release-1.1`).
 
 | target | specification | measured |
 |---|---|---|
 | throughput, workload | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +35.2 ps SS, hold +4.7 ps FF |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +21.0 ps SS, hold +7.5 ps FF |
-| flat timing, func SS / FF | met | setup +20.2 / +292.4 ps, hold +14.4 / +4.7 ps |
-| flat timing, shift SS / FF | met | setup +4,236.9 / +4,471.3 ps, hold +14.4 / +4.7 ps |
-| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -8.0 ps, rows hold at SS) |
-| slew at the partition pins, flat | 320 ps | 227.4 ps worst |
-| tap arrival spread, SS / FF | 15 ps | 2.6 / 2.1 ps |
-| skew across both levels, SS / FF | 100 ps | 63.4 / 48.7 ps |
-| insertion delay, SS | 595 ps | 444.8 ps |
-| hold buffers, both levels | under 10% of cell area | 6.21% |
-| SLVT, both levels | at most 32% of cells | 11.12% |
-| partition utilization | 56% | 54.30% |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +28.0 ps SS, hold +7.7 ps FF |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +21.0 ps SS, hold +8.3 ps FF |
+| flat timing, func SS / FF | met | setup +18.3 / +286.1 ps, hold +27.1 / +7.7 ps |
+| flat timing, shift SS / FF | met | setup +4,210.6 / +4,451.9 ps, hold +27.1 / +7.7 ps |
+| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -6.5 ps, rows hold at SS) |
+| slew at the partition pins, flat | 320 ps | 219.6 ps worst |
+| tap arrival spread, SS / FF | 15 ps | 6.7 / 5.8 ps |
+| skew across both levels, SS / FF | 100 ps | 77.6 / 57.4 ps |
+| insertion delay, SS | 595 ps | 450.1 ps |
+| hold buffers, both levels | under 10% of cell area | 6.19% |
+| SLVT, both levels | at most 32% of cells | 10.96% |
+| partition utilization | 56% | 54.60% |
 | channels between partitions | at most 10 um | 10.00 um |
 | static IR drop, partition | 1% | 0.54% VDD, 0.66% VSS |
 | static IR drop, top | 2% | 1.64% VDD, 1.81% VSS |
 | summed IR drop, both levels | 3% | 2.18% VDD, 2.47% VSS |
 | queue read to rename port | 4 cycles | 4 cycles |
 | hold at FF across partition pins | met | met in every class and copy, no path between partitions |
-| cells, partition with 8 banks | about 20,000 | 14,003 placed |
-| cells, top's own | about 10,000 | 10,092 synthesized, 17,268 placed |
-| cells, whole unit | about 170,000 | 129,292 placed |
-| mutants caught | 85% / 70% | 100% / 100% (top draw) |
+| spare cells, each level | 1% to 2% of cell area, every register within 25 um | partition 1.10% (14 clusters, 22.2 um), top 1.58% (23 clusters, 21.0 um) |
+| cells, partition with 8 banks | about 20,000 | 14,181 placed |
+| cells, top's own | about 10,000 | 17,537 placed |
+| cells, whole unit | about 170,000 | 130,985 placed |
+| mutants caught, partition draw | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) |
+| mutants caught, top draw | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% |
 
 The tap arrivals and the hold slack at FF of every class of inter-partition
-path, per copy, are in `runs/2026-12-25-build-eddffb4-tap-hold.rst`,
-written by `make -C checks tap-hold-table`. The hand-off views' manifest of
-that build is `runs/2026-12-25-build-eddffb4-manifest.rst`, written by
-`make views`.
+path, per copy, are in `runs/2026-12-25-release-1.1-tap-hold.rst`, written
+by `make -C checks tap-hold-table`. The hand-off views' manifest of that
+build is `runs/2026-12-25-release-1.1-manifest.rst`, written by `make
+views`. The DRC deck's windows over several draws are recorded in
+`runs/2026-12-25-release-1.1-drc-uop_merge.rst` and
+`runs/2026-12-25-release-1.1-drc-uop_queue.rst`, written by
+`make -C flow drc-coverage`.
 
 ## Closed and open
 
@@ -117,24 +121,48 @@ relation stated in the SDC; flat timing met in both modes at both corners;
 a shift through all nine scan chains on the final netlists; the hand-off
 views with their manifest (`make views`); the tap-arrival and boundary hold
 table; a release build that is one `make signoff` of one commit from a
-clean checkout.
+clean checkout; in release 1.1, clusters of spare cells at both levels with
+their check (`check_spares`, and the floorplan check that exempts them from
+scan), decap placed ahead of detailed routing with filler-only fill in the
+flow and both ECOs, a hold margin of 8 ps in the partition's ECO, the top
+ECO's recovery from RSZ-0074 in timing repair, and the DRC deck run under
+several draws of windows at both levels with a coverage record
+(`make -C flow drc-coverage`).
 
 Open:
 
-- The top's DRC deck ran on a sample of 184 of the die's 920 windows in
-  each run; markers in the other windows would not be seen, and whether
-  the window of the earlier M6.W.3 markers was among them is not known.
+- The DRC deck checks a sample of 10 um windows in each run. Over the 15
+  draws of release 1.1 at the top (seeds 0 to 14) it checked 721 of the
+  920 windows (96.4% of the top's signal wire), and over 17 draws of the
+  partition 63 of its 77 windows (95.8%), with no marker of a judged rule
+  in any run (`runs/2026-12-25-release-1.1-drc-uop_merge.rst` and
+  `-uop_queue.rst`). The draw favours windows with more wire, yet 13 spine
+  windows of the top (17,248 um of wire) and 14 of the partition (5,321
+  um, three of them logic below the bank row) were never drawn, so those
+  windows have no DRC result.
+- The skew across both levels at SS is 77.6 ps in release 1.1, within the
+  specification's 100 ps but above the 70 ps that the release aimed to
+  keep (63.4 ps in the build of eddffb4). The latest sink is a bank's read
+  clock pin in partition 0 (450.1 ps), the earliest a tag-store flop of
+  partition 7 (372.5 ps); the partition's tree was rebuilt on a placement
+  that the spares and the ECO's hold margin changed, and the cause was not
+  traced further. No attempt to bring it back has been made.
+- The partition's mutant draw leaves one survivor (29 of 30): the tag
+  store's close enable of entry 52 stuck at 1. No test was added, since no
+  stimulus that the interface allows shows it at a pin (*Micro-op merge
+  unit: specification*, section 12.1); it stands as a known weakness of
+  the bench.
+- The top ECO's timing repair met RSZ-0074 on net `_00258_` and passed once
+  that net was held; why the resizer's tree from the global routes misses a
+  load there is not established.
 - Why the global router left the clock range M5 to M7 for the H-tree's
   centre net is not established; the range M6 to M7 keeps it in range in
   the runs made (run record `2026-12-25-clock-layers`).
 - The ECO's DRT-1231 recovery destroys the wires of the named pin's net
-  and routes again (up to three tries); it met the same pin as the build
-  of 8ad7de7 and routed on its second try. Why that untouched pin loses
-  its access point is not established.
-- The skew figure of 63.4 ps at SS leaves 36.6 ps to the limit; the
-  earliest sinks are partition registers (381.3 ps), the latest a
-  partition register too (444.8 ps).
-- Hold inside the partition at FF is +4.7 ps flat, a thin margin.
+  and routes again (up to three tries). It was needed in the builds of
+  8ad7de7 and eddffb4, not in release 1.1. Why an untouched pin loses its
+  access point is not established.
+- The metal-only ECO flow that would use the spare cells is not written.
 - The partition's views assume 35 / 30 / 25 ps of clock transition at the
   partition's clock pin (SS / TT / FF), taken from the top as built.
 - The banks' paths, power and IR drop rest on a typical-only model.
@@ -161,8 +189,9 @@ The test command is `make test`, which CI runs through `.ci/run`:
 - the partition's flow through global placement, which fails on an
   unconstrained endpoint, an SDC pattern that matches nothing, an illegal
   macro or an unconnected supply (`make -C flow ci`)
-- the floorplan and scan check of the placed partition
-  (`make -C flow check-floorplan`)
+- the floorplan, scan and spare check of the placed partition, and the
+  same check on two bad copies of it (a stray plain flop, no spares),
+  which must fail (`make -C flow check-floorplan`)
 - `signoff run --early` on the placed partition and on the top's netlist
 
 Other targets, outside CI (hours):
@@ -178,6 +207,10 @@ Other targets, outside CI (hours):
 - `make views` builds the hand-off views of both levels into
   `build/handoff/` from the final databases, reads each back with the tool
   that consumes it, and writes `build/handoff/MANIFEST.rst`.
+- `make -C flow drc-coverage COVERAGE_LEVEL=... COVERAGE_SEEDS="0=... 1=..."`
+  records which of the die's 10 um windows the DRC deck checked over
+  several runs of `signoff run ... --only drc --seed N --out FOLDER`, with
+  the markers of each and the windows never drawn.
 - `make -C checks faults` shows each own check failing on its bad input;
   `make model` runs the protocol models; `make -C flow uop_merge-picture`
   draws the picture above; `make -C flow uop_queue-place`,
