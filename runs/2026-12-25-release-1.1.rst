@@ -58,9 +58,11 @@ time   commit   step
 
 Between 22d004a and 5b962d8 only ``flow/report_clock.tcl``,
 ``flow/uop_merge/eco.tcl``, ``flow/lib/eco_repair.tcl``,
-``flow/uop_merge/Makefile.inc``, ``tests/cases/no_spares.tcl``, the
-specification and run records changed, so the partition's database is the
-one built at 22d004a, and the top's base database too; the top's ECO and
+``flow/uop_merge/Makefile.inc``, ``tests/cases/no_spares.tcl``, the DRC
+coverage script and its make target, the specification and the table of
+releases changed. None of them is an input of a flow stage ahead of the
+top's ECO, so the partition's database is the one built at 22d004a, the
+top's routed database the one built at d36ac19, and the top's ECO and
 everything after it were made at 5b962d8.
 
 2. Spare cells and decap
@@ -80,7 +82,7 @@ top        23        32.9 um2  1.58%  21.0 um      9,086.2 um2         23,012.5 
 
 At global placement the partition's 14 clusters held 1.22% and the top's 23
 held 1.98% of the cells then placed; the top needed 16 clusters to reach
-every register within 20 um and 7 were required by place (flush ports,
+every register within 20 um beside the 7 at required sites (flush ports,
 both ends of the rename port's run, the four edges of the centre group,
 whose box was 244.6 to 278.5 by 83.1 to 121.8 um). Of the partition's
 decap, 498.7 um2 lies in the bank rows; of the top's, 577.8 um2 in the box
@@ -144,8 +146,8 @@ mutants, partition / top             29 of 30 / 30 of    29 of 30 / 30 of
 DRC, judged markers (seed 0)         0 / 0               0 / 0
 ===================================  ==================  ==================
 
-The project's own checks (``make -j4 -k -C checks all``, 21:53 to 22:03,
-commit 5b962d8, all PASS):
+The project's own checks (``make -j4 -k -C checks all`` after the two
+sign-off runs, ending at 22:03, commit 5b962d8, all PASS):
 
 ====================================  ===============================  ========================
 check                                 figure                           result
@@ -177,8 +179,8 @@ at: the latest sink is now a bank's read clock pin in partition 0 (450.1
 ps, where the build of eddffb4 had a write-stage flop at 444.8 ps), and the
 earliest a tag-store flop of partition 7 (372.5 ps, 381.3 ps before). The
 partition's own skew reads 64.1 ps at SS in its clock report. Both ends lie
-inside the partition, whose tree was rebuilt on a placement that the spare
-clusters and the new hold margin changed; the cause was not traced further
+inside the partition, whose tree was built on a placement that the spare
+clusters changed; the cause was not traced further
 and no attempt to bring it back was made in this build. The tap spread rose
 from 2.6 to 6.7 ps at SS and stays within 15 ps. The per-copy tap arrivals
 and inter-partition hold are in ``2026-12-25-release-1.1-tap-hold.rst``.
@@ -226,7 +228,7 @@ top's alone, so the windows over the partitions, where the top has no
 wire, are drawn less often; their layout is the partition's, which the
 partition's own draws check. Each seed was run as
 ``signoff run signoff/LEVEL.toml -j 3 --only drc --seed N --out FOLDER``
-beside the sign-off run (seed 0), and ``make -C flow drc-coverage`` found
+(``-j 5`` for the top's seeds 12 to 14) beside the sign-off run (seed 0), and ``make -C flow drc-coverage`` found
 the window of each ``window<K>.gds`` and wrote the reports below, with per
 seed the windows drawn and the markers found, the cumulative coverage, and
 each window never drawn with what it holds.
@@ -251,8 +253,8 @@ draw (seed 0) of the build of eddffb4, and in 10 of the 15 draws of
 release 1.1, seed 0 among them.
 
 At the top 199 windows were never drawn in the 15 draws of release 1.1.
-186 of them hold no wire of the top: they lie over a partition or in the
-die's margin. The 13 that do are all in the spine or at its edge over a
+186 of them hold no wire of the top: they lie over a partition, in a
+channel or in the die's margin. The 13 that do are all in the spine or at its edge over a
 partition's pin row, with 17,248 um of signal wire (3.6%) between them;
 the most is in windows 6,8 (2,337 um), 41,8 (2,112 um) and 13,11 (1,998
 um). The chance that a window was missed is not the 4% of a uniform draw
@@ -261,11 +263,11 @@ much wire as these was missed in all 15 draws.
 
 In the partition, 17 draws left 14 of the 77 windows unchecked, with
 5,321 um of signal wire (4.2%) between them. Three hold logic below the
-bank row (windows 6,3, 5,3 and 9,2, 3,114 um), and the others lie over the
-banks and their pin channels (8 windows) or at the outline's edge over the
-end banks. The partition's draws were taken to 17, beyond the 5 aimed at,
-because its runs are short; seeds 5 to 12 added one or two windows each,
-and seeds 13 to 16 none.
+bank row (windows 6,3, 5,3 and 9,2, 3,114 um), five lie over banks inside
+the row, and six at the outline's east and west edges, over the end banks
+or logic. The partition's draws were taken to 17, beyond the 5 aimed at,
+because its runs are short; seeds 5 to 12 added six windows in all, and
+seeds 13 to 16 none.
 
 7. Not done and open
 ====================

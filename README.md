@@ -98,8 +98,8 @@ Closed: the specification, interface, budgets, integration notes and review
 table; the full-size RTL of both levels, frozen; the self-checking testbench
 (ten runs, all passing) with its reference model, mutants and coverage in
 CI; constraints by mode; both levels through scan, clock tree, routing, ECO
-and GDS with SIGNOFF PASS in release 1.0 and again in the build of commit
-eddffb4, including the top's lvs wells item, which passes since both
+and GDS with SIGNOFF PASS in release 1.0, in the build of commit eddffb4
+and in release 1.1, including the top's lvs wells item, which passes since both
 levels use one tap cell; a buffer at every data pin of the
 partition, so that its views describe its pins as laid out; partition
 views whose setup and hold arcs carry the derates, over the input
@@ -144,9 +144,8 @@ Open:
   specification's 100 ps but above the 70 ps that the release aimed to
   keep (63.4 ps in the build of eddffb4). The latest sink is a bank's read
   clock pin in partition 0 (450.1 ps), the earliest a tag-store flop of
-  partition 7 (372.5 ps); the partition's tree was rebuilt on a placement
-  that the spares and the ECO's hold margin changed, and the cause was not
-  traced further. No attempt to bring it back has been made.
+  partition 7 (372.5 ps); the partition's tree was built on a placement
+  that the spare clusters changed, and the cause was not traced further. No attempt to bring it back has been made.
 - The partition's mutant draw leaves one survivor (29 of 30): the tag
   store's close enable of entry 52 stuck at 1. No test was added, since no
   stimulus that the interface allows shows it at a pin (*Micro-op merge
