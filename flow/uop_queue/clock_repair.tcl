@@ -66,6 +66,7 @@ set banks {}
 foreach pin $clock_pins {
     dict lappend banks [[$pin getInst] getName] $pin
 }
+set bank_leaves {}
 dict for {bank pins} $banks {
     lassign [centre_of [lmap pin $pins {clock_pin_point $pin}]] x y
     set nearest ""
@@ -81,14 +82,32 @@ dict for {bank pins} $banks {
     foreach pin $pins {
         $pin connect $nearest
     }
+    lappend bank_leaves $nearest
     regexp {(\d+)} $bank -> slot
     insert_buffer -net [$nearest getName] -load_pins [lmap name {rclk wclk} {get_pins $bank/$name}] \
         -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
         -buffer_name bank_clock_buffer_$slot -net_name bank_clock_$slot
 }
 
+# The builder sized each leaf buffer for the load it saw, without the bank
+# buffers hung on it since. In the release 1.1 build the three leaves next
+# to the bank row took up to eight bank buffers besides their gates, and
+# their BUFx8 took 51 to 53 ps against 38 to 45 ps elsewhere, which made
+# those banks and the write-stage gates beside them the latest sinks of the
+# unit. A leaf buffer that drives a bank buffer becomes a BUFx16f.
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach net [lsort -unique $bank_leaves] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne [$leaf_master getName]} {
+        $driver swapMaster $leaf_master
+        incr upsized
+    }
+}
+
 global_connect
 detailed_placement
+utl::info FLW 744 "clock_repair: $upsized leaf buffers that drive bank buffers upsized to [$leaf_master getName]"
 utl::info FLW 743 "clock_repair: $level_buffers level buffers, [dict size $banks] banks hung on the tree"
 
 # ----------------------------------------------------------------------------

@@ -22,7 +22,11 @@ set clock [$block findNet clk]
 # The wrapper's ICGx1 (RVT) takes 105 ps and a 200 ps slew at SS into the ten
 # flops of a tag-store entry, far over the 60 ps clock slew allowed at TT.
 # Gates of more than four flops become ICGx4 (LVT, 45 ps with a 45 ps slew
-# at SS into 13 fF), smaller ones ICGx2.
+# at SS into 13 fF). Gates of four flops or fewer (a tag-store entry's three
+# length flops) stay ICGx1 RVT: as ICGx2 LVT they took 22 ps into three
+# flops at SS, a gate's delay less than the ICGx4 gates beside them, and
+# their flops were the earliest sinks of the whole unit in the release 1.1
+# build (372.5 ps, against a latest sink at 450.1 ps).
 #
 # A gate of 78 flops spread over the bank row's width would also need a tree
 # of its own, which the builder does not balance against the rest (315 ps of
@@ -31,7 +35,7 @@ set clock [$block findNet clk]
 # the tree.
 set group_size  16
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set small_gate  [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set small_gate  [[ord::get_db] findMaster ICGx1_ASAP7_75t_R]
 set clones      0
 
 foreach gate [$block getInsts] {
