@@ -46,7 +46,7 @@ SDC_shift    ?= constraints/uop_merge.shift.sdc
 RTL_DIR      ?= rtl
 
 .PHONY: all flat-timing clock-tree cell-share ir-sum latency four-state boundary-table \
-        tap-hold-table partition-wells top-parasitics faults clean
+        tap-hold-table partition-wells top-parasitics faults clean clock-sinks
 
 all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table tap-hold-table \
      partition-wells
@@ -108,6 +108,16 @@ clock-tree-%: $(SEQ_LIBS)
 	mkdir -p $(OUT)/clock_tree
 	$(call flat_inputs,$*) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_TAPS=$(OUT)/clock_tree/taps_$*.tsv \
 	    sta -no_splash -exit $(CHECKS_DIR)/clock_tree.tcl 2>&1 | tee $(OUT)/clock_tree/$*.log
+
+# Clock arrival at every sink with its last stage and leaf buffer, at SS
+# and FF: a report for tracing skew, which judges nothing and is not part
+# of all
+clock-sinks: clock-sinks-SS clock-sinks-FF
+
+clock-sinks-%: $(SEQ_LIBS)
+	mkdir -p $(OUT)/clock_sinks
+	$(call flat_inputs,$*) CHECK_SDC=$(call root_path,$(SDC_func)) CHECK_SINKS=$(OUT)/clock_sinks/sinks_$*.tsv \
+	    sta -no_splash -exit $(CHECKS_DIR)/clock_sinks.tcl 2>&1 | tee $(OUT)/clock_sinks/$*.log
 
 # ----------------------------------------------------------------------------
 # Hold buffers, SLVT, utilization and channels
