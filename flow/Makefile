@@ -108,12 +108,14 @@ uop_queue-eco: uop_queue-final
 # hold inside the flat design above 0 (run record 2026-12-25-build-eddffb4
 # gave +4.7 ps alone and in flat timing).
 QUEUE_ECO_HOLD_MARGIN := 8
+# Slew margin of the partition's ECO, percent of the 320 ps limit
+QUEUE_ECO_SLEW_MARGIN := 10
 
 $(QUEUE_ECO)/6_final.gds: $(QUEUE_RESULTS)/6_final.odb $(FLOW_DIR)/uop_queue/eco.tcl $(FLOW_DIR)/lib/eco_route.tcl
 	rm -rf $(QUEUE_ECO)
 	$(QUEUE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/uop_queue/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(QUEUE_RESULTS)/6_final.odb ECO_SDC=$(ROOT_DIR)/constraints/uop_queue.func.sdc \
-	    ECO_RESULTS=$(QUEUE_ECO) ECO_HOLD_MARGIN=$(QUEUE_ECO_HOLD_MARGIN)
+	    ECO_RESULTS=$(QUEUE_ECO) ECO_HOLD_MARGIN=$(QUEUE_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(QUEUE_ECO_SLEW_MARGIN)
 	$(QUEUE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(QUEUE_ECO)/6_1_fill.sdc $(QUEUE_ECO)/6_final.sdc
 

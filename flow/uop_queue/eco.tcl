@@ -1,6 +1,10 @@
 # ============================================================================
-# eco.tcl -- last timing repair on the routed partition
+# eco.tcl -- last slew and timing repair on the routed partition
 # ============================================================================
+# Slew is repaired ahead of timing: in the release 1.2 build's first
+# sign-off of the partition, 14 data pins read up to 338.5 ps of slew at SS
+# on the extracted wires (limit 320 ps), which the placement estimate
+# behind the flow's own repair had put under the limit.
 # Run through ORFS (make run) with ECO_ODB, ECO_SDC and ECO_RESULTS set.
 # Writes ECO_RESULTS/6_1_fill.odb and .sdc for the eco variant's final
 # report and GDS.
@@ -15,6 +19,9 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
+# The cells' own slew limit, which sign-off applies to every pin
+set_max_transition 320 [current_design]
+
 # Parasitics of the final report at both corners. Extraction waits until
 # the database is written, because it drops the router's patches.
 foreach corner $::env(CORNERS) {
@@ -25,7 +32,8 @@ file mkdir $::env(ECO_RESULTS)
 set block [ord::get_db_block]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 751 [format "eco: start, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set slew_before  [sta::max_slew_violation_count]
+utl::info FLW 751 [format "eco: start, setup %.1f ps, hold %.1f ps, %d slew misses" $setup_before $hold_before $slew_before]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -47,14 +55,21 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # extracted (the top's ECO in the build of commit f78f2d1).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
-    remove_filler_cells $block
-    set_dont_use $::env(DONT_USE_CELLS)
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp
-    repair_timing -hold -hold_margin $hold_margin
+# Slew is repaired with a margin of ECO_SLEW_MARGIN percent of the limit,
+# since sign-off's extraction reads some wires slower than this session's.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_margin > 0} {
+    set_max_transition [expr {320.0 * (100 - $slew_margin) / 100.0}] [current_design]
+    set slew_misses [sta::max_slew_violation_count]
+    set_max_transition 320 [current_design]
+}
+utl::info FLW 766 "eco: $slew_misses pins over the slew limit less $slew_margin%"
 
-    # Only new and resized cells move.
+# Cells whose master differs from the snapshot, or that are new, are placed
+# with every other cell held, and the wires of their nets are destroyed for
+# the router. Returns the cells and their nets.
+proc eco_place_changed {block before} {
     set changed {}
     set locked  {}
     foreach inst [$block getInsts] {
@@ -70,8 +85,6 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-
-    # Nets of changed cells are routed again.
     set rerouted {}
     foreach inst $changed {
         foreach pin [$inst getITerms] {
@@ -85,8 +98,111 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
             }
         }
     }
+    return [list $changed [dict keys $rerouted]]
+}
+
+# Slew by driver size. The resizer's slew repair (repair_design) splits
+# nets, which then lose their extracted parasitics: with it ahead of the
+# timing repair, the hold repair read +8.0 ps where the extraction at the
+# end read -2.4 ps (bank 0's write-data pin 18, whose driver had lost half
+# its load to a new buffer); after the timing repair, in the same or in a
+# second global-routing session, it stopped with RSZ-0074 on one net after
+# another. A larger driver leaves every net as it is, so the hold repair
+# that follows sees its new delays on the extracted wires. In the release
+# 1.2 build the drivers over the limit less the margin were scan flops
+# (SDFHx1, QN into four bank write-data gates and the next scan input) and
+# placement buffers. Each round takes every cell that drives a pin over
+# the limit less the margin one size up within its family (the next larger
+# area among the cells that differ from it only in drive strength and are
+# not barred by DONT_USE_CELLS), for up to three rounds.
+proc drive_family {name} {
+    if {[regsub {x\d+(p\d+)?[a-z]*(_ASAP7_75t_\w+)$} $name {\2} family] != 1} {
+        return ""
+    }
+    return $family
+}
+proc larger_master {master} {
+    set family [drive_family [$master getName]]
+    if {$family eq ""} {
+        return ""
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set other [$candidate getName]
+            if {[drive_family $other] ne $family} continue
+            # The scan flops are barred from the flow's own choice only.
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $other] && ![string match SDF* $other]} {
+                    set barred 1
+                }
+            }
+            if {$barred} continue
+            set size [expr {[$candidate getWidth] * [$candidate getHeight]}]
+            if {$size <= $area} continue
+            if {$best eq "" || $size < [$best getWidth] * [$best getHeight]} {
+                set best $candidate
+            }
+        }
+    }
+    return $best
+}
+proc slew_drivers {limit} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        }
+        if {$driver ne ""} {
+            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_misses > 0} {
+    remove_filler_cells $block
+    set_dont_use $::env(DONT_USE_CELLS)
+    global_route -start_incremental
+
+    set slew_limit [expr {320.0 * (100 - $slew_margin) / 100.0}]
+    set upsized 0
+    for {set round 1} {$round <= 3 && $slew_misses > 0} {incr round} {
+        foreach inst [slew_drivers $slew_limit] {
+            set name   [$inst getName]
+            set larger [larger_master [$inst getMaster]]
+            if {$larger eq ""} {
+                utl::warn FLW 767 "eco: $name ([[$inst getMaster] getName]) has no larger size"
+                continue
+            }
+            set old [[$inst getMaster] getName]
+            if {![$inst swapMaster $larger]} {
+                utl::warn FLW 768 "eco: $name could not take [$larger getName]"
+                continue
+            }
+            utl::info FLW 769 "eco: slew round $round, $name $old -> [$larger getName]"
+            incr upsized
+        }
+        set_max_transition $slew_limit [current_design]
+        set slew_misses [sta::max_slew_violation_count]
+        set_max_transition 320 [current_design]
+    }
+    utl::info FLW 755 "eco: $upsized drivers upsized, $slew_misses pins left over the slew limit less $slew_margin%"
+
+    repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+
+    lassign [eco_place_changed $block $before] changed rerouted
     global_route -end_incremental
-    utl::info FLW 752 "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets rerouted"
+    utl::info FLW 752 "eco: [llength $changed] cells added or resized, [llength $rerouted] nets rerouted"
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     eco_detailed_route $block
@@ -94,7 +210,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     global_connect
     check_placement -verbose
 } else {
-    utl::info FLW 753 "eco: setup and hold within their margins, the database is kept"
+    utl::info FLW 753 "eco: setup, hold and slew within their margins, the database is kept"
 }
 
 # ----------------------------------------------------------------------------
@@ -111,5 +227,6 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
-utl::info FLW 754 [format "eco: end, setup %.1f ps, hold %.1f ps" \
-                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+utl::info FLW 754 [format "eco: end, setup %.1f ps, hold %.1f ps, %d slew misses" \
+                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+                       [sta::max_slew_violation_count]]
