@@ -283,7 +283,8 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz. Chains 0 to 7 run through partitions 0 to 7 and chain 8
 through the top's registers. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the
 ``clock_gate`` wrapper, with ``SE`` on ``scan_en``. In the partition's layout
-every gate is resized to an LVT ``ICGx2`` or ``ICGx4``, and each gate that
+every gate of more than four flip-flops is resized to an LVT ``ICGx4``, a
+smaller gate stays an RVT ``ICGx1`` (section 7.2), and each gate that
 drives more than 16 flip-flops is cloned, one clone for each group of
 neighbouring flip-flops, so that every register stands one cell below the
 clock tree. The equivalence check of sign-off proves the cloned gates against
@@ -537,6 +538,13 @@ sites (0.54 um) free at its east end for the ECO's buffers. Fill after
 routing is filler cells only, and both levels' ECOs remove and replace
 filler cells only, so that the decap placed before routing stays.
 
+Each level ends in an ECO on its routed and extracted database, which
+repairs slew to 10% under the 320 ps limit and then setup and hold (hold to
+8 ps at both levels). The top repairs slew with the resizer's slew repair.
+The partition takes each driver of a pin over that limit one size up within
+its cell family instead, since the resizer's repair splits nets, which then
+lose their extracted parasitics ahead of the hold repair.
+
 7. Clock distribution
 =====================
 
@@ -577,6 +585,23 @@ that spine and partition registers are clocked together. The loop and its
 grant registers hang from the centre node. Spine registers that serve one
 partition, such as its merge entry, are placed in that partition's column and
 hang from the column node.
+
+Below the partition's tree, every register hangs from one last stage: its
+clock gate, or a level buffer where it has none, and each bank's two clock
+pins from a ``BUFx12f`` of their own, hung after the tree on the nearest
+leaf. Skew across both levels is the spread of the tree's arrivals at the
+last stages plus the spread of the last stages' own delays. Two rules keep
+the second part small:
+
+- A gate of four flip-flops or fewer (a tag-store entry's three length
+  flip-flops) is an RVT ``ICGx1``. As an LVT ``ICGx2`` it took 22 ps into
+  its three flip-flops at SS, against 45 to 48 ps for an ``ICGx4`` into 10
+  to 16, and those flip-flops were the earliest sinks of the unit.
+- A leaf buffer that drives a bank buffer is a ``BUFx16f``. The tree builder
+  sizes each leaf for the load that it sees, without the bank buffers,
+  which are hung on the leaves after it. As ``BUFx8`` the leaves beside the
+  bank row took 51 to 53 ps against 38 to 45 ps elsewhere, and their banks
+  and write-stage gates were the latest sinks of the unit.
 
 The clock budgets are these.
 
