@@ -14,20 +14,25 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join $::env(FLOW_ROOT) flow lib eco_route.tcl]
 
 read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-
-# The cells' own slew limit, which sign-off applies to every pin
-set_max_transition 320 [current_design]
 
 # Parasitics of the final report at both corners. Extraction waits until
 # the database is written, because it drops the router's patches.
+# They are read ahead of the constraints, as in the top's ECO: the port
+# delays count from the register nearest the mean clock arrival, which the
+# constraints choose when they are read. Read after them, up to release
+# 1.2, the ECO repaired the partition's FF hold to +8.0 ps where sign-off
+# read +3.0 ps, on a decode input into a write-stage register.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner [file join $::env(RESULTS_DIR) 6_final.spef]
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 file mkdir $::env(ECO_RESULTS)
+
+# The cells' own slew limit, which sign-off applies to every pin
+set_max_transition 320 [current_design]
 
 set block [ord::get_db_block]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
