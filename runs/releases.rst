@@ -17,4 +17,5 @@ release  commit built  run record                   date
 =======  ============  ===========================  ==========
 1.0      3820fb0       2026-12-25-release-1.0       2026-12-25
 1.1      5b962d8       2026-12-25-release-1.1       2026-12-25
+1.2      82b6801       2026-12-26-release-1.2       2026-12-26
 =======  ============  ===========================  ==========

@@ -50,6 +50,11 @@ build eddffb4         uop_merge   signoff      +21.0      0      +7.5       0   
 release 1.1           uop_queue   signoff      +28.0      0      +7.7       0         0      1,817 (c)    2026-12-25-release-1.1
 release 1.1, ECO      uop_merge   eco          +21.0      --     +8.3       --        --     --           2026-12-25-release-1.1
 release 1.1           uop_merge   signoff      +21.0      0      +8.3       0         0      2,079 (c)    2026-12-25-release-1.1
+release 1.2, ECO      uop_queue   eco          +34.2      --     +8.0       --        --     --           2026-12-26-release-1.2
+release 1.2           uop_queue   signoff      +46.2      0      +3.0       0         0      1,807 (c)    2026-12-26-release-1.2
+release 1.2, ECO      uop_merge   eco          +17.9      --     +8.1       --        --     --           2026-12-26-release-1.2
+release 1.2           uop_merge   signoff      +17.1      0      +8.1       0         0      2,080 (c)    2026-12-26-release-1.2
+ECO order, 70bf239    uop_queue   slack        +46.3      --     +8.0       --        --     --           2026-12-26-release-1.2
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and

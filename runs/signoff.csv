@@ -6,19 +6,19 @@ uop_merge,bench_storm_recovery_uops_per_cycle,8
 uop_merge,bench_uops_per_cycle,8
 uop_merge,bench_workload_end_ns,3438.4
 uop_merge,bench_workload_start_ns,222.4
-uop_merge,cell_area_um2,2078.55
+uop_merge,cell_area_um2,2080.43
 uop_merge,core_area_um2,88957
 uop_merge,die_area_um2,90397.4
 uop_merge,excepted_endpoints,356
 uop_merge,exceptions,16
-uop_merge,hold_slack_ns,0.008276
+uop_merge,hold_slack_ns,0.008115
 uop_merge,max_delays_ns,11.0714
 uop_merge,period_ns,1.0714
-uop_merge,power_mw,407.845
-uop_merge,setup_slack_ns,0.021012
+uop_merge,power_mw,407.484
+uop_merge,setup_slack_ns,0.017064
 uop_merge,synth_cells,10092
 uop_merge,timed_endpoints,10260
-uop_merge,wire_length_um,477550
+uop_merge,wire_length_um,478291
 uop_queue,bench_pattern_116_uops_per_cycle,8
 uop_queue,bench_pattern_2751_uops_per_cycle,8
 uop_queue,bench_pattern_332_uops_per_cycle,8
@@ -26,15 +26,15 @@ uop_queue,bench_storm_recovery_uops_per_cycle,8
 uop_queue,bench_uops_per_cycle,8
 uop_queue,bench_workload_end_ns,3438.4
 uop_queue,bench_workload_start_ns,222.4
-uop_queue,cell_area_um2,1816.87
+uop_queue,cell_area_um2,1806.61
 uop_queue,core_area_um2,6833.94
 uop_queue,die_area_um2,7188.48
 uop_queue,excepted_endpoints,0
 uop_queue,exceptions,2
-uop_queue,hold_slack_ns,0.007675
+uop_queue,hold_slack_ns,0.002993
 uop_queue,period_ns,1.0714
-uop_queue,power_mw,49.5519
-uop_queue,setup_slack_ns,0.028004
+uop_queue,power_mw,49.5099
+uop_queue,setup_slack_ns,0.046242
 uop_queue,synth_cells,11569
 uop_queue,timed_endpoints,9670
-uop_queue,wire_length_um,127479
+uop_queue,wire_length_um,127265
