@@ -15,11 +15,10 @@ on the control ring's ``ring_clk`` at 100 MHz. Its ports and transfer rules
 are given in *Micro-op merge unit: interface*, which is normative. These
 notes give what core integration needs beyond them.
 
-Every measured figure below comes from release 1.1, the build of commit
-5b962d8 from a clean checkout (run 2026-12-25-release-1.1), in which both
-levels end in SIGNOFF PASS; its hand-off views were written at commit
-1473b0c, whose changes after 5b962d8 touch no flow stage. The build of
-commit eddffb4 (run 2026-12-25-build-eddffb4) and release 1.0 (run
+Every measured figure below comes from release 1.2, the build of commit
+82b6801 from a clean checkout (run 2026-12-26-release-1.2), in which both
+levels end in SIGNOFF PASS and its hand-off views were written. Release 1.1
+(run 2026-12-25-release-1.1, commit 5b962d8) and release 1.0 (run
 2026-12-25-release-1.0, commit 3820fb0) came before.
 
 1. Hand-off views
@@ -107,15 +106,15 @@ registers of that clock at the level concerned. At the top these are the
 top's own registers, whose local trees are built to clock them together with
 the partitions' registers. The table gives this reference latency in each
 corner, as ``make views`` measured it on the final database and SPEF of
-release 1.1 (run 2026-12-25-release-1.1). The two modes give the same
+release 1.2 (run 2026-12-26-release-1.2). The two modes give the same
 figures.
 
 =========  ============  ========  ========  ========
 level      clock         SS        TT        FF
 =========  ============  ========  ========  ========
-top        ``clk``       375.8 ps  283.3 ps  230.5 ps
-top        ``ring_clk``  327.5 ps  230.0 ps  178.3 ps
-partition  ``clk``       196.8 ps  140.5 ps  108.7 ps
+top        ``clk``       381.7 ps  288.5 ps  235.1 ps
+top        ``ring_clk``  316.3 ps  221.8 ps  171.7 ps
+partition  ``clk``       196.5 ps  140.4 ps  108.7 ps
 =========  ============  ========  ========  ========
 
 The partition's figure counts from its tap and applies to its own hand-off
@@ -128,8 +127,8 @@ register of the top in the sign-off of the same build is given below.
 ============  ========  ========  ========  ===============
 clock         SS        TT        FF        port registers
 ============  ========  ========  ========  ===============
-``clk``       10.8 ps   9.5 ps    8.7 ps    654
-``ring_clk``  22.2 ps   23.1 ps   24.9 ps   6 (7 in shift)
+``clk``       20.7 ps   14.2 ps   10.7 ps   654
+``ring_clk``  19.2 ps   20.2 ps   22.2 ps   6 (7 in shift)
 ============  ========  ========  ========  ===============
 
 The core's clock tree must balance the unit's ``clk`` pin as a sink with its
@@ -154,11 +153,11 @@ FF only, so the tree has no TT figure.
 ====================================  =================  =================
 figure                                SS                 FF
 ====================================  =================  =================
-tap arrival, late, 8 taps             228.9 to 231.5 ps  151.8 to 153.9 ps
-tap spread                            2.6 ps             2.1 ps
-partition tree, tap to registers      213.2 ps           127.8 ps
-insertion, latest register            444.8 ps           281.7 ps
-skew across both levels               63.4 ps            48.7 ps
+tap arrival, late, 8 taps             226.8 to 232.9 ps  150.4 to 155.6 ps
+tap spread                            6.2 ps             5.3 ps
+partition tree, tap to registers      208.6 ps           128.8 ps
+insertion, latest register            441.6 ps           284.4 ps
+skew across both levels               55.8 ps            52.2 ps
 ====================================  =================  =================
 
 3. Resets and neighbouring units
@@ -217,8 +216,8 @@ taken from ring cycle 3.
 The testbench's ``reset_traffic`` and ``reset_handshake`` runs check these
 rules, at the minimum reset lengths among others, and its ``credits`` run
 checks the largest rename pool. All ten runs passed on the RTL and on the
-final netlist in the top's sign-off of release 1.1 (run
-2026-12-25-release-1.1).
+final netlist in the top's sign-off of release 1.2 (run
+2026-12-26-release-1.2).
 
 3.3 Flush
 ---------
@@ -308,7 +307,7 @@ ports                                                y
 The unit routes signals on M1 to M7 and its power grid on M8 and M9, so it
 leaves no layer free for the core's signals over it. The partitions inside
 have all 837 signal pins on M5 and their power pins on M6, as the
-partition's abstract of release 1.1 (run 2026-12-25-release-1.1) gives
+partition's abstract of release 1.2 (run 2026-12-26-release-1.2) gives
 them.
 
 5. Power
@@ -348,8 +347,8 @@ the drops of the two levels add (*Micro-op merge unit: specification*, section 9
 typical corner's 0.7 V that is 7, 14 and 21 mV. The drop of the package and
 of the core's grid above the bumps is not included and belongs to the
 core's own share. The drops measured by the sign-off of each level in the
-release 1.1 (run 2026-12-25-release-1.1) are given below, the same to
-0.01% as in the build of commit eddffb4.
+release 1.2 (run 2026-12-26-release-1.2) are given below, the same to
+0.01% as in release 1.1.
 
 ==================================  ======  =================  =================
 level                               budget  VDD                VSS
@@ -365,10 +364,10 @@ The power behind it is listed below.
 ==================================  ==========  ====================================================
 item                                power       source
 ==================================  ==========  ====================================================
-whole unit, workload, TT            407.8 mW    top sign-off, release 1.1 (run
-                                                2026-12-25-release-1.1)
-each partition, workload, TT        49.55 mW    partition sign-off, release 1.1 (run
-                                                2026-12-25-release-1.1)
+whole unit, workload, TT            407.5 mW    top sign-off, release 1.2 (run
+                                                2026-12-26-release-1.2)
+each partition, workload, TT        49.51 mW    partition sign-off, release 1.2 (run
+                                                2026-12-26-release-1.2)
 each bank, as budgeted              0.6 mW      specification
 ==================================  ==========  ====================================================
 
@@ -386,8 +385,8 @@ from a run without cell delays, so glitch power is left out.
 The unit has nine scan chains. Chain c (0 to 7) runs through partition c
 alone, and chain 8 through the top's own registers, the core clock's first
 and the ring clock's last. The flow stitches each chain in placement order
-after global placement. The chains of release 1.1 (run
-2026-12-25-release-1.1) are listed below, from the scan reports of both
+after global placement. The chains of release 1.2 (run
+2026-12-26-release-1.2) are listed below, from the scan reports of both
 levels. The shift simulation of that build passed through all nine chains
 on the final netlist.
 
@@ -493,15 +492,15 @@ OAI21 and a tie-low cell. Cluster n is named ``spare_<n>_<role>``, with
 its tie cell ``spare_<n>_tie`` driving ``spare_<n>_low``, and every input
 of the cluster, the flip-flops' clock pins included, is on that net. The
 rules by which the flow places them are given in *Micro-op merge unit:
-specification*, section 6.6. The clusters of the release 1.1 build (run
-2026-12-25-release-1.1) are listed below. Each partition copy holds the
+specification*, section 6.6. The clusters of the release 1.2 build (run
+2026-12-26-release-1.2) are listed below. Each partition copy holds the
 partition's clusters.
 
 =========  ========  ========  ================  ==========================
 level      clusters  area      share of cells    farthest register
 =========  ========  ========  ================  ==========================
-partition  14        20.0 um2  1.10%             22.2 um
-top        23        32.9 um2  1.58%             21.0 um
+partition  14        20.0 um2  1.11%             22.2 um
+top        21        30.0 um2  1.44%             21.4 um
 =========  ========  ========  ================  ==========================
 
 The top's clusters include one beside the flush ports, two at the ends of
@@ -522,15 +521,15 @@ metal-only ECO flow itself is not part of this release.
 Decap cells are placed ahead of detailed routing, the bank rows and the
 scheduler's centre group first, and fill after routing is filler cells
 only. The decap of both levels, as fill after routing in the build of
-commit eddffb4 and as placed ahead of routing in release 1.1, is listed
-below.
+commit eddffb4 and as placed ahead of routing in releases 1.1 and 1.2, is
+listed below.
 
-=========  ============================  ============================
-level      build of eddffb4 (as fill)    release 1.1 (before routing)
-=========  ============================  ============================
-partition  2,643.2 um2, 11,807 cells     1,095.9 um2, 4,969 cells
-top        23,012.5 um2, 82,408 cells    9,086.2 um2, 35,937 cells
-=========  ============================  ============================
+=========  ==========================  ==========================  ==========================
+level      build of eddffb4 (as fill)  release 1.1 (before route)  release 1.2 (before route)
+=========  ==========================  ==========================  ==========================
+partition  2,643.2 um2, 11,807 cells   1,095.9 um2, 4,969 cells    1,103.7 um2, 5,010 cells
+top        23,012.5 um2, 82,408 cells  9,086.2 um2, 35,937 cells   9,090.1 um2, 35,979 cells
+=========  ==========================  ==========================  ==========================
 
 Decap now takes at most 70% of a gap in the priority regions and 40%
 elsewhere, so it holds less than half of its former area, and the rest of
@@ -541,13 +540,15 @@ not depend on them.
 9. Known misses
 ===============
 
-The sign-off command gives SIGNOFF PASS at both levels in release 1.1 (run
-2026-12-25-release-1.1), and every one of the project's own checks of that
-build passes: flat timing in both modes at SS and FF (worst setup +18.3 ps
-at SS, hold +7.7 ps at FF) with flat timing and the views within 10 ps on
-every class, the flat clock tree, the cell share, the IR sum of both
-levels, the read-to-rename latency, the four-state simulation, the
-boundary hold table, the table of tap arrivals and inter-partition hold at
-FF, and the partition wells. No known miss is listed. The skew across both
-levels at SS is 77.6 ps, within the 100 ps limit, and the open items are
-kept in the README.
+The sign-off command gives SIGNOFF PASS at both levels in release 1.2 (run
+2026-12-26-release-1.2), and every one of the project's own checks of that
+build passes: flat timing in both modes at SS and FF (worst setup +17.1 ps
+at SS, hold +7.6 ps at FF) with flat timing and the views within 10 ps on
+every class (worst -9.5 ps), the flat clock tree (skew across both levels
+55.8 ps at SS), the cell share, the IR sum of both levels, the
+read-to-rename latency, the four-state simulation, the boundary hold
+table, the table of tap arrivals and inter-partition hold at FF, and the
+partition wells. No known miss is listed. The partition's own sign-off
+reads +3.0 ps of hold at FF, on a decode input timed against its port
+budget (+7.7 ps in release 1.1), and the open items are kept in the
+README.
