@@ -8,10 +8,10 @@ from the three oldest blocks, and the partitions' rotated rows are merged
 onto an eight-slot rename port. It is built in ASAP7 at 933 MHz, with eight
 hardened copies of the partition (64 banks) around an east-west spine.
 
-![The routed unit, release 1.1](runs/2026-12-25-release-1.1.png)
+![The routed unit, release 1.2](runs/2026-12-26-release-1.2.png)
 
-The picture shows the routed unit of release 1.1 (run record
-`2026-12-25-release-1.1`, `make -C flow uop_merge-picture`): the banks in
+The picture shows the routed unit of release 1.2 (run record
+`2026-12-26-release-1.2`, `make -C flow uop_merge-picture`): the banks in
 dark grey (drawn from the partition's placement, since they have no
 layout), the partitions' cells in blue, the spine's cells in orange, the
 10 um channels in white between the partition outlines, and the spare
@@ -19,26 +19,31 @@ clusters as red squares.
 
 ## Status
 
-Release 1.1 is the build of commit 5b962d8 from a clean checkout (run
-record `2026-12-25-release-1.1`; releases are listed in
+Release 1.2 is the build of commit 82b6801 from a clean checkout (run
+record `2026-12-26-release-1.2`; releases are listed in
 `runs/releases.rst`). In it the partition (`uop_queue`) and the top
 (`uop_merge`) each end in SIGNOFF PASS, flat timing across both levels
 meets in func and shift mode at SS and FF, the partition's timing views
 agree with flat timing within 10 ps on every class, and every own check
-passes. `signoff/pending` holds no row. New in this release: clusters of
-spare cells at both levels (14 in each partition copy, 23 in the top),
-decap placed ahead of detailed routing with filler-only fill in the flow
-and both ECOs, a hold margin of 8 ps in the partition's ECO (flat FF hold
-+7.7 ps, +4.7 ps before), the top ECO's recovery from RSZ-0074, and a
-record of the DRC deck's windows over several draws. The skew across both
-levels at SS, 77.6 ps, meets the specification's 100 ps but is above the
-70 ps that this release aimed to keep (see Open). Between 5b962d8 and
-the head of main, the hand-off SDC read-back (`make views`), the layout
-picture, documents and run records changed; no flow stage or sign-off
-input.
+passes. `signoff/pending` holds no row. New in this release: the
+partition's last clock stages balanced (clock gates of four flip-flops or
+fewer as RVT `ICGx1`, and `BUFx16f` leaves under the bank buffers), which
+took the skew across both levels at SS from 77.6 ps in release 1.1 to
+55.8 ps, and a slew repair in the partition's ECO, by driver size.
 
-Release 1.0 (commit 3820fb0, run record `2026-12-25-release-1.0`) and the
-build of commit eddffb4 (run record `2026-12-25-build-eddffb4`) came
+The partition's own hold at FF came out at +3.0 ps in release 1.2 (+7.7
+ps in release 1.1; flat hold at FF is +7.6 ps), because its ECO read the
+constraints before the extracted parasitics and so timed the port budgets
+from another reference register than sign-off. Commit 70bf239, after the
+release, reads them in the other order; on the partition of release 1.2 its
+ECO then ends at +8.0 ps, and sign-off's slack check reads +8.0 ps
+(section 3 of the run record). That change to the partition's ECO is the
+only flow change between 82b6801 and the head of main, and no top or
+release has been built with it. The other commits since 82b6801 change
+documents, run records and the clock-sinks report of the own checks.
+
+Release 1.1 (commit 5b962d8, run record `2026-12-25-release-1.1`) and
+release 1.0 (commit 3820fb0, run record `2026-12-25-release-1.0`) came
 before.
 
 RTL freeze is declared at commit 049d032, with the partition outline of
@@ -51,45 +56,45 @@ since, with its reason in the specification's section 6.5: the partition's
 
 Timing is at SS with 5% OCV and the specification's uncertainty unless
 stated. The banks have a typical-only model, so their paths, power and IR
-drop are estimates. All figures are from release 1.1, the build of commit
-5b962d8 (`2026-12-25-release-1.1`).
+drop are estimates. All figures are from release 1.2, the build of commit
+82b6801 (`2026-12-26-release-1.2`).
 
 | target | specification | measured |
 |---|---|---|
 | throughput, workload | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +28.0 ps SS, hold +7.7 ps FF |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +21.0 ps SS, hold +8.3 ps FF |
-| flat timing, func SS / FF | met | setup +18.3 / +286.1 ps, hold +27.1 / +7.7 ps |
-| flat timing, shift SS / FF | met | setup +4,210.6 / +4,451.9 ps, hold +27.1 / +7.7 ps |
-| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -6.5 ps, rows hold at SS) |
-| slew at the partition pins, flat | 320 ps | 219.6 ps worst |
-| tap arrival spread, SS / FF | 15 ps | 6.7 / 5.8 ps |
-| skew across both levels, SS / FF | 100 ps | 77.6 / 57.4 ps |
-| insertion delay, SS | 595 ps | 450.1 ps |
-| hold buffers, both levels | under 10% of cell area | 6.19% |
-| SLVT, both levels | at most 32% of cells | 10.96% |
-| partition utilization | 56% | 54.60% |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +46.2 ps SS, hold +3.0 ps FF |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.1 ps SS, hold +8.1 ps FF |
+| flat timing, func SS / FF | met | setup +17.1 / +282.0 ps, hold +27.9 / +7.6 ps |
+| flat timing, shift SS / FF | met | setup +4,219.9 / +4,458.7 ps, hold +27.9 / +7.6 ps |
+| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -9.5 ps, block push hold at SS) |
+| slew at the partition pins, flat | 320 ps | 247.4 ps worst |
+| tap arrival spread, SS / FF | 15 ps | 6.2 / 5.3 ps |
+| skew across both levels, SS / FF | 100 ps | 55.8 / 52.2 ps |
+| insertion delay, SS | 595 ps | 441.6 ps |
+| hold buffers, both levels | under 10% of cell area | 5.73% |
+| SLVT, both levels | at most 32% of cells | 11.05% |
+| partition utilization | 56% | 54.45% |
 | channels between partitions | at most 10 um | 10.00 um |
 | static IR drop, partition | 1% | 0.54% VDD, 0.66% VSS |
 | static IR drop, top | 2% | 1.64% VDD, 1.81% VSS |
 | summed IR drop, both levels | 3% | 2.18% VDD, 2.47% VSS |
 | queue read to rename port | 4 cycles | 4 cycles |
 | hold at FF across partition pins | met | met in every class and copy, no path between partitions |
-| spare cells, each level | 1% to 2% of cell area, every register within 25 um | partition 1.10% (14 clusters, 22.2 um), top 1.58% (23 clusters, 21.0 um) |
-| cells, partition with 8 banks | about 20,000 | 14,181 placed |
-| cells, top's own | about 10,000 | 17,537 placed |
-| cells, whole unit | about 170,000 | 130,985 placed |
+| spare cells, each level | 1% to 2% of cell area, every register within 25 um | partition 1.11% (14 clusters, 22.2 um), top 1.44% (21 clusters, 21.4 um) |
+| cells, partition with 8 banks | about 20,000 | 14,045 placed |
+| cells, top's own | about 10,000 | 17,542 placed |
+| cells, whole unit | about 170,000 | 129,902 placed |
 | mutants caught, partition draw | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) |
 | mutants caught, top draw | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% |
 
 The tap arrivals and the hold slack at FF of every class of inter-partition
-path, per copy, are in `runs/2026-12-25-release-1.1-tap-hold.rst`, written
+path, per copy, are in `runs/2026-12-26-release-1.2-tap-hold.rst`, written
 by `make -C checks tap-hold-table`. The hand-off views' manifest of that
-build is `runs/2026-12-25-release-1.1-manifest.rst`, written by `make
+build is `runs/2026-12-26-release-1.2-manifest.rst`, written by `make
 views`. The DRC deck's windows over several draws are recorded in
-`runs/2026-12-25-release-1.1-drc-uop_merge.rst` and
-`runs/2026-12-25-release-1.1-drc-uop_queue.rst`, written by
+`runs/2026-12-26-release-1.2-drc-uop_merge.rst` and
+`runs/2026-12-26-release-1.2-drc-uop_queue.rst`, written by
 `make -C flow drc-coverage`.
 
 ## Closed and open
@@ -99,7 +104,7 @@ table; the full-size RTL of both levels, frozen; the self-checking testbench
 (ten runs, all passing) with its reference model, mutants and coverage in
 CI; constraints by mode; both levels through scan, clock tree, routing, ECO
 and GDS with SIGNOFF PASS in release 1.0, in the build of commit eddffb4
-and in release 1.1, including the top's lvs wells item, which passes since both
+and in releases 1.1 and 1.2, including the top's lvs wells item, which passes since both
 levels use one tap cell; a buffer at every data pin of the
 partition, so that its views describe its pins as laid out; partition
 views whose setup and hold arcs carry the derates, over the input
@@ -127,39 +132,50 @@ scan), decap placed ahead of detailed routing with filler-only fill in the
 flow and both ECOs, a hold margin of 8 ps in the partition's ECO, the top
 ECO's recovery from RSZ-0074 in timing repair, and the DRC deck run under
 several draws of windows at both levels with a coverage record
-(`make -C flow drc-coverage`).
+(`make -C flow drc-coverage`); in release 1.2, the skew across both levels
+brought back within 70 ps at SS (55.8 ps) by the partition's last clock
+stages, traced with the clock-sinks report (`make -C checks
+clock-sinks-SS`), and a slew repair by driver size in the partition's ECO.
 
 Open:
 
-- The DRC deck checks a sample of 10 um windows in each run. Over the 15
-  draws of release 1.1 at the top (seeds 0 to 14) it checked 721 of the
-  920 windows (96.4% of the top's signal wire), and over 17 draws of the
-  partition 63 of its 77 windows (95.8%), with no marker of a judged rule
-  in any run (`runs/2026-12-25-release-1.1-drc-uop_merge.rst` and
-  `-uop_queue.rst`). The draw favours windows with more wire, yet 13 spine
-  windows of the top (17,248 um of wire) and 14 of the partition (5,321
-  um, three of them logic below the bank row) were never drawn, so those
-  windows have no DRC result.
-- The skew across both levels at SS is 77.6 ps in release 1.1, within the
-  specification's 100 ps but above the 70 ps that the release aimed to
-  keep (63.4 ps in the build of eddffb4). The latest sink is a bank's read
-  clock pin in partition 0 (450.1 ps), the earliest a tag-store flop of
-  partition 7 (372.5 ps); the partition's tree was built on a placement
-  that the spare clusters changed, and the cause was not traced further. No attempt to bring it back has been made.
+- The DRC deck checks a sample of 10 um windows in each run. Over the
+  eight draws of release 1.2 at the top (seeds 0 to 4 and 7 to 9) it
+  checked 556 of the 920 windows (91.0% of the top's signal wire), and
+  over 11 draws of the partition 62 of its 77 windows (95.3%), with no
+  marker of a judged rule in any run
+  (`runs/2026-12-26-release-1.2-drc-uop_merge.rst` and `-uop_queue.rst`).
+  32 windows of the top in or at the edge of the spine (42,904 um of wire)
+  and 15 of the partition
+  (6,010 um) were never drawn, so those windows have no DRC result. Three
+  logic windows of the partition below the bank row (6,3, 5,3 and 9,2)
+  were never drawn in release 1.1's 17 draws either. Release 1.1's record
+  (15 top draws, 96.4% of wire) is thicker.
+- The partition's own hold at FF is +3.0 ps in release 1.2, below the
+  +7.7 ps of release 1.1 (flat hold at FF, +7.6 ps, is not affected). The
+  path is a decode input, timed against its port budget, into a
+  write-stage register. Cause: the partition's ECO read its constraints
+  before the extracted parasitics and counted the port budgets from
+  another reference register than sign-off. Commit 70bf239 reads them in
+  the other order and gave +8.0 ps on the release's partition; it is not
+  in a release, and the top has not been built with it.
 - The partition's mutant draw leaves one survivor (29 of 30): the tag
   store's close enable of entry 52 stuck at 1. No test was added, since no
   stimulus that the interface allows shows it at a pin (*Micro-op merge
   unit: specification*, section 12.1); it stands as a known weakness of
   the bench.
-- The top ECO's timing repair met RSZ-0074 on net `_00258_` and passed once
-  that net was held; why the resizer's tree from the global routes misses a
-  load there is not established.
+- The top ECO's timing repair met RSZ-0074 on net `_00258_` in release
+  1.1 and on `_00010_` in release 1.2, and passed once that net was held.
+  In trials of a slew repair (`repair_design`) after the timing repair in
+  the partition's ECO it stopped on one net after another, also in a second
+  global-routing session. Why the resizer's tree from the global routes
+  misses loads there is not established.
 - Why the global router left the clock range M5 to M7 for the H-tree's
   centre net is not established; the range M6 to M7 keeps it in range in
   the runs made (run record `2026-12-25-clock-layers`).
 - The ECO's DRT-1231 recovery destroys the wires of the named pin's net
   and routes again (up to three tries). It was needed in the builds of
-  8ad7de7 and eddffb4, not in release 1.1. Why an untouched pin loses its
+  8ad7de7 and eddffb4, not in releases 1.1 and 1.2. Why an untouched pin loses its
   access point is not established.
 - The metal-only ECO flow that would use the spare cells is not written.
 - The partition's views assume 35 / 30 / 25 ps of clock transition at the
