@@ -18,8 +18,9 @@ flat hold at FF is +7.6 ps.
 
 .. image:: 2026-12-26-release-1.2.png
 
-The picture shows the routed unit of this build (``make -C flow
-uop_merge-picture``): banks dark grey, the partitions' cells blue, the
+The picture shows the routed unit of this build (``flow/unit_image.py``,
+the script of ``make -C flow uop_merge-picture``, with that target's
+arguments on the clone's databases): banks dark grey, the partitions' cells blue, the
 spine's cells orange, and the spare clusters as red squares, 14 in each
 partition copy and 21 in the top.
 
@@ -59,9 +60,9 @@ time   commit   step
 
 
 Between 8fbf605 and 82b6801 only ``flow/uop_queue/eco.tcl``,
-``flow/Makefile`` (the ECO's slew margin), the clock-sinks report of the
-own checks (``checks/clock_sinks.tcl``, not part of ``make -C checks
-all``) and documents changed. The partition's database up to its ECO is
+``flow/Makefile`` (the ECO's slew margin) and the clock-sinks report of the
+own checks (``checks/clock_sinks.tcl`` and its target in
+``checks/Makefile``, not part of ``make -C checks all``) changed. The partition's database up to its ECO is
 the one built at 8fbf605; the partition's ECO and everything after it,
 and the whole top, were made at 82b6801.
 
@@ -275,7 +276,7 @@ Each seed was run as ``signoff run signoff/LEVEL.toml -j 3 --only drc
 by side, and ``flow/drc_coverage.py`` (the script of ``make -C flow
 drc-coverage``, called with the same arguments) found the window of each
 ``window<K>.gds`` and wrote the reports below. A partition seed took 5 to
-7 minutes, a top seed 39 to 42 minutes.
+7 minutes, a top seed 38 to 42 minutes.
 
 =========================  ============  =======================  ==================  ===================================
 build, level               seeds         windows drawn            signal wire in      report
@@ -284,20 +285,20 @@ build, level               seeds         windows drawn            signal wire in
 release 1.1, partition     0-16          63 of 77 (81.8%)         95.8%               2026-12-25-release-1.1-drc-uop_queue
 release 1.1, top           0-14          721 of 920 (78.4%)       96.4%               2026-12-25-release-1.1-drc-uop_merge
 release 1.2, partition     0-10          62 of 77 (80.5%)         95.3%               2026-12-26-release-1.2-drc-uop_queue
-release 1.2, top           0-4, 7-9      556 of 920 (60.4%)       91.0%               2026-12-26-release-1.2-drc-uop_merge
+release 1.2, top           0-4, 7-12     633 of 920 (68.8%)       92.9%               2026-12-26-release-1.2-drc-uop_merge
 =========================  ============  =======================  ==================  ===================================
 
 No run found a marker of a judged rule; each run's markers all lie in the
 14 (partition) or 17 (top) rules that stock blocks break too.
 
-The top's seeds 5 and 6 were stopped unfinished, and seeds 10 to 12 were
-still running when this record was written; none of them counts here.
-With eight draws against the fifteen of release 1.1, the top's record is
-thinner: 364 windows were never drawn, 32 of them with wire of the top
-(42,904 um, 9.0% of it), all in the spine or at its edge over a
-partition's pin row. The most is in windows 37,10 (2,454 um), 6,8 (2,391
-um) and 5,8 (2,190 um); the spine windows 6,8, 41,8 and 13,11 were not
-drawn in release 1.1 either. In the partition, 15 windows were never drawn
+The top's seeds 5, 6, 13 and 14 were stopped unfinished and do not count
+here. With eleven draws against the fifteen of release 1.1, the top's
+record is thinner: 287 windows were never drawn, 25 of them with wire of
+the top (33,986 um, 7.1% of it), 24 in the spine or at its edge over a
+partition's pin row and one (25,0, 60 um) over partition 6 at the die's
+edge. The most is in windows 37,10 (2,454 um), 6,8 (2,391 um) and 18,9
+(2,143 um); the spine windows 6,8, 41,8 and 13,11 were not drawn in
+release 1.1 either. In the partition, 15 windows were never drawn
 (6,010 um of wire), among them the same three logic windows below the bank
 row as in release 1.1's 17 draws (6,3, 5,3 and 9,2, with 3,302 um), which
 suggests that the deck's draw reaches them seldom, if at all. Those windows

@@ -140,17 +140,17 @@ clock-sinks-SS`), and a slew repair by driver size in the partition's ECO.
 Open:
 
 - The DRC deck checks a sample of 10 um windows in each run. Over the
-  eight draws of release 1.2 at the top (seeds 0 to 4 and 7 to 9) it
-  checked 556 of the 920 windows (91.0% of the top's signal wire), and
+  11 draws of release 1.2 at the top (seeds 0 to 4 and 7 to 12) it
+  checked 633 of the 920 windows (92.9% of the top's signal wire), and
   over 11 draws of the partition 62 of its 77 windows (95.3%), with no
   marker of a judged rule in any run
   (`runs/2026-12-26-release-1.2-drc-uop_merge.rst` and `-uop_queue.rst`).
-  32 windows of the top in or at the edge of the spine (42,904 um of wire)
-  and 15 of the partition
-  (6,010 um) were never drawn, so those windows have no DRC result. Three
-  logic windows of the partition below the bank row (6,3, 5,3 and 9,2)
-  were never drawn in release 1.1's 17 draws either. Release 1.1's record
-  (15 top draws, 96.4% of wire) is thicker.
+  25 windows of the top with its wire (33,986 um), all but one in or at
+  the edge of the spine, and 15 of the partition (6,010 um) were never
+  drawn, so those windows have no DRC result. Three logic windows of the
+  partition below the bank row (6,3, 5,3 and 9,2) were never drawn in
+  release 1.1's 17 draws either. Release 1.1's record (15 top draws,
+  96.4% of wire) is thicker.
 - The partition's own hold at FF is +3.0 ps in release 1.2, below the
   +7.7 ps of release 1.1 (flat hold at FF, +7.6 ps, is not affected). The
   path is a decode input, timed against its port budget, into a
