@@ -179,7 +179,10 @@ Open:
   access point is not established.
 - The metal-only ECO flow that would use the spare cells is not written.
 - The partition's views assume 35 / 30 / 25 ps of clock transition at the
-  partition's clock pin (SS / TT / FF), taken from the top as built.
+  partition's clock pin (SS / TT / FF), taken from the top as built. In
+  release 1.2, flat timing reads up to 45.7 ps at SS at the partitions'
+  first clock buffer (partition 4), above the 36 to 44 ps that the value
+  was taken from; the views were not written again with it.
 - The banks' paths, power and IR drop rest on a typical-only model.
 - The partition's clock port has no buffer at its pin; its first cell is
   the clock tree's root buffer, which the view describes through its clock
