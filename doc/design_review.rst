@@ -196,10 +196,12 @@ specification and interface now answer.
      - Disabling a cluster under traffic can lose a block and hang the unit,
        and re-enabling it could return its credits twice.
      - serious
-     - Steering stops using a cluster before its disable is written and
-       resumes only after a capture shows it enabled. The cluster keeps its
-       credits, enabling returns none, and an enable changes only when its
-       partition holds no row.
+     - Steering stops using a cluster before its disable is written, and
+       resumes only after an update that sets its enable and a later
+       capture that shows it set. A written disable waits until its
+       partition holds no row, and only a later update that sets the
+       enable cancels it. The cluster keeps its credits, enabling returns
+       none, and an enable changes only when its partition holds no row.
      - ``ring`` (disable and enable under traffic)
    * - R2-4
      - Initial credits are lost when neighbouring units leave reset at

@@ -385,26 +385,16 @@ from a run without cell delays, so glitch power is left out.
 The unit has nine scan chains. Chain c (0 to 7) runs through partition c
 alone, and chain 8 through the top's own registers, the core clock's first
 and the ring clock's last. The flow stitches each chain in placement order
-after global placement. The chains of release 1.2 (run
-2026-12-26-release-1.2) are listed below, from the scan reports of both
-levels. The shift simulation of that build passed through all nine chains
-on the final netlist.
+after global placement. The chains' ports, lengths and parity are listed in
+*Micro-op merge unit: interface*, section 2, as read from the scan reports
+of both levels of release 1.2. The shift simulation of that build passed
+through all nine chains on the final netlist.
 
-=====  ====================================  ===========================  =====  ========
-chain  ports                                 registers                    flops  inverted
-=====  ====================================  ===========================  =====  ========
-0-7    ``scan_in[c]``, ``scan_out[c]``       partition c                  1,694  no
-8      ``scan_in[8]``, ``scan_out[8]``       1,396 on ``clk``, then 90    1,486  no
-                                             on ``ring_clk``
-=====  ====================================  ===========================  =====  ========
-
-ASAP7's scan flip-flop (``SDFHx1``) has only the inverting output QN, and
-each link runs from QN to the next flop's SI, so each flop inverts the bit
-that it passes on. A bit shifted in reaches ``scan_out`` after as many shift
-edges as the chain has flops, inverted when that number is odd. Every chain
-of this build has an even length, so none inverts. The k-th flop from
-``scan_in`` still holds the bit inverted k-1 times, which the pattern
-generator must model.
+ASAP7's scan flip-flop (``SDFHx1``) has only the inverting output QN, and each link runs from QN to
+the next flop's SI, so each flop inverts the bit that it passes on. A bit
+shifted in reaches ``scan_out`` after as many shift edges as the chain has
+flops, inverted when that number is odd. The k-th flop from ``scan_in``
+holds the bit inverted k-1 times, which the pattern generator must model.
 
 6.2 Shift mode
 --------------
@@ -423,18 +413,19 @@ and the link holds its data for any skew between the two trees up to half
 the shift period. The latch does not invert and adds no shift cycle, so it
 changes neither the length nor the parity above.
 
-The shift timing of the same build is given below, with setup and hold from
-the top's sign-off, timed through the partition's views, and hold also timed
-flat across both levels. Each figure is the worst of any path in ``shift``
-mode.
+The shift timing is given below, with setup and hold from the top's
+sign-off, timed through the partition's views, and setup and hold also
+timed flat across both levels. Each figure is the worst of any path in
+``shift`` mode, and each row names the build that it comes from.
 
-============================  ============  ============
-figure                        SS            FF
-============================  ============  ============
-setup, sign-off               +4.24 ns      +4.47 ns
-hold, sign-off                +15.5 ps      +7.5 ps
-hold, flat                    +14.4 ps      +4.7 ps
-============================  ============  ============
+====================  ====================  ==============  ==============
+figure                build                 SS              FF
+====================  ====================  ==============  ==============
+setup, sign-off       commit eddffb4        +4.24 ns        +4.47 ns
+hold, sign-off        commit eddffb4        +15.5 ps        +7.5 ps
+setup, flat           release 1.2           +4,219.9 ps     +4,458.7 ps
+hold, flat            release 1.2           +27.9 ps        +7.6 ps
+====================  ====================  ==============  ==============
 
 7. Control ring
 ===============
@@ -448,7 +439,7 @@ rising edge with ``ring_shift`` high it shifts towards bit 0, bit 0 leaves on
 =======  ===============  ==========================================================
 bits     field            capture loads / update writes
 =======  ===============  ==========================================================
-7:0      ``enable``       current enables / new enables of clusters 0 to 7
+7:0      ``enable``       enables in force / new enables of clusters 0 to 7
 15:8     ``error``        sticky rule-violation bits / nothing
 71:16    ``occupancy``    rows held by partition c in bits 16+7c to 22+7c / nothing
 =======  ===============  ==========================================================
@@ -471,9 +462,11 @@ shift at the edge of a capture's load               overridden by the load
 ``shift`` mode                                      the ring is not used
 ==================================================  =========================================================
 
-An enable changes only once its partition holds no row. Steering must stop
-sending blocks to a cluster before its disable is written, and may resume
-only after a capture shows it enabled. The cluster keeps its credits
+An enable changes only while its partition holds no row. A written disable
+waits until its partition holds no row, and only a later update that sets
+the enable cancels it. Steering must stop sending blocks to a cluster before
+its disable is written, and may resume only after an update that sets its
+enable and a later capture that shows it set. The cluster keeps its credits
 throughout, and enabling returns none. The error bits are cleared only by a
 core reset. The ring ports have a 5 ns budget against the ``ring_clk``
 reference latency of section 2.

@@ -41,6 +41,10 @@ ambiguous for blocks that are held or in flight.
 ==================
 
 The top-level ports of ``uop_merge`` are listed below. ``c`` runs from 0 to 7.
+The parameter ``NUM_CLUSTERS`` is 6 to 8, 8 as delivered. The decode ports
+of clusters ``NUM_CLUSTERS`` to 7 are ignored, their ``dec<c>_credit`` is
+low, and their enable, error and occupancy fields read 0. Only the build
+with eight clusters is simulated, laid out and signed off.
 
 =====================  =====  =====  ============  ============================================
 port                   dir    width  clock         function
@@ -80,14 +84,14 @@ changes at the rising edge of ``clk``. The tester drives ``clk`` and
 ends in the ring clock's registers. Chain 8 passes from ``clk`` to
 ``ring_clk`` through a lockup latch (``scan_lockup_8``), which is open while
 ``clk`` is low, so the link tolerates up to half a period of skew between
-the two clocks. Both resets are held high. Each scan flop inverts, so a chain inverts its
-data when it holds an odd number of flops. The chains of the final
-netlist are listed below.
+the two clocks. Both resets are held high. Each scan flop inverts, so a
+chain inverts its data when it holds an odd number of flops. The chains of
+the final netlist of release 1.2 are listed below.
 
 =====  ======================================  =====  ========
 chain  registers                               flops  inverted
 =====  ======================================  =====  ========
-0-7    partition c, its own chain              1,699  yes
+0-7    partition c, its own chain              1,694  no
 8      top, 1,396 on ``clk`` then 90 on        1,486  no
        ``ring_clk``
 =====  ======================================  =====  ========
@@ -145,10 +149,14 @@ V5    slot 0 while a block is open                                 open block cl
 V6    slot 7 without ``eob``                                       accepted; the block is closed
 ====  ===========================================================  ============================================
 
+V1 is judged on the valid bits and slots at the pins.
+
 A block that is closed by a violation ends at its last accepted micro-op,
-whose tag then carries ``eob`` on the rename port. A sequence number whose
-slot 0 was dropped is never delivered: the unit stops when that number
-reaches the head, until a core reset or a flush older than it.
+whose tag then carries ``eob`` on the rename port. It counts as complete in
+the cycle of the micro-op that closes it, as if its ``eob`` had been at the
+pins then. A sequence number whose slot 0 was dropped is never delivered:
+the unit stops when that number reaches the head, until a core reset or a
+flush older than it.
 
 Rows held are counted as at the start of the cycle, before any row that
 the cycle frees. A slot 0 that meets V2 while a block is open also closes
@@ -234,8 +242,9 @@ The outcomes of a flush in cycle f are these.
 A second flush at the pins in cycle f+1 or f+2 is applied only if its flush
 point is older than the first one's, and is then handled as a flush of its
 own cycle. Otherwise it is ignored by the unit, and the clusters must ignore
-it too. A flush while the core is in reset, and in cycles 0 to 2 after the
-reset ends, is ignored.
+it too. A flush in either of the two cycles after an applied flush is
+compared with the latest applied flush point. A flush while the core is in
+reset, and in cycles 0 to 2 after the reset ends, is ignored.
 
 6. Control ring
 ===============
@@ -253,7 +262,7 @@ The frame is laid out as follows.
 =======  ===============  ==================================================
 bits     field            capture loads / update writes
 =======  ===============  ==================================================
-7:0      ``enable``       current enables / new enables
+7:0      ``enable``       enables in force / new enables
 15:8     ``error``        sticky rule-violation bits of clusters 0 to 7 / --
 71:16    ``occupancy``    rows held by partition c in bits 16+7c to 22+7c / --
 =======  ===============  ==================================================
@@ -269,19 +278,24 @@ completes. In ``func`` mode a command sampled at ring edge k completes at
 edge k+3: a capture loads the ring register at that edge, and the ring is
 busy until then, so the next command is taken from the cycle that ends at
 edge k+4. This holds also for a command that follows another in the first
-cycle it is taken. The ring is not used in ``shift`` mode. A command while
-the ring is busy, or while the core is in reset, is ignored. After the core
-leaves reset, ring commands are taken once the ring side has seen it ready,
-from the fourth ring edge after the core's cycle 3 at the latest. ``ring_update`` and
-``ring_capture`` in one cycle start the update alone. A shift in the cycle in
-which a capture loads the register is overridden by the load.
+cycle it is taken. A capture samples the enables, error bits and occupancy
+after edge k and before edge k+3. The ring is not used in ``shift`` mode. A
+command while the ring is busy, or while the core is in reset, is ignored.
+After the core leaves reset, ring commands are taken once the ring side has
+seen it ready, from the fourth ring edge after the core's cycle 3 at the
+latest. ``ring_update`` and ``ring_capture`` in one cycle start the update
+alone. A shift in the cycle in which a capture loads the register is
+overridden by the load.
 
-The core takes the new enables when the update reaches it. Each cluster's
-enable then changes only once its partition holds no row. A disabled
-cluster's micro-ops are dropped (case V3). The core reset sets every enable.
-Steering must stop sending blocks to a cluster before its disable is written
-and may resume only after a capture shows it enabled. The cluster keeps its
-credits throughout, and enabling returns no credit.
+The core takes the new enables when the update reaches it, and each
+cluster's enable changes only while its partition holds no row. A written
+disable therefore waits until its partition holds no row, and only a later
+update that sets the enable cancels it. A disabled cluster's micro-ops are
+dropped (case V3). The core reset sets every enable. Steering must stop
+sending blocks to a cluster before its disable is written, and may resume
+only after an update that sets its enable and a later capture that shows it
+set. The cluster keeps its credits throughout, and enabling returns no
+credit.
 
 The error bits are cleared only by a core reset.
 
@@ -299,9 +313,10 @@ reset              minimum length                 clears
 ``ring_rst_n``     4 cycles of ``ring_clk``       ring register and ring side of the ring
 =================  =============================  =========================================
 
-Both clocks must run while a reset is asserted. Cycle 0 after a core reset
-ends is the cycle at whose end ``rst_n`` is first sampled high. The table
-gives the cycles from which each port is served.
+Both clocks must run while a reset is asserted. Either clock may be stopped
+outside a reset while no ring command is in flight. Cycle 0 after a core
+reset ends is the cycle at whose end ``rst_n`` is first sampled high. The
+table gives the cycles from which each port is served.
 
 =========================================  ============
 event                                      first cycle
@@ -315,15 +330,20 @@ first ``dec<c>_credit`` pulse              16
 Clusters and rename must be reset with the unit and must have left reset
 by cycle 16.
 
+For up to five ``clk`` cycles after ``rst_n`` falls, ``ren_*`` and
+``dec<c>_credit`` may still carry transfers. From then until the release
+they are low.
+
 Ring cycle 0 after a ring reset ends is defined the same way on
 ``ring_clk``. Ring commands and shifts are accepted from ring cycle 3.
 
-A core reset alone keeps the ring register. A capture or update that it
-cuts ends without a transfer: the ring side abandons it once it sees the
-core in reset, and the core takes no request that was already raised when
-it left reset. A ring reset alone keeps the enables and the traffic. An
-update that it cuts is either applied whole or not at all, and a capture
-that it cuts loads nothing.
+A core reset alone keeps the ring register. An update that it cuts has no
+effect after the release. A capture that it cuts loads either the frame that
+the core sampled before the reset or nothing. The ring side abandons the
+command once it sees the core in reset, and the core takes no request that
+was already raised when it left reset. A ring reset alone keeps the enables
+and the traffic. An update that it cuts is either applied whole or not at
+all, and a capture that it cuts loads nothing.
 
 8. Partition ports
 ==================

@@ -345,9 +345,12 @@ A reset of one domain alone has the effects below.
 ================  ==================================================  =========================================
 reset             clears                                              keeps, and effect on a handshake
 ================  ==================================================  =========================================
-``rst_n``         queues, scheduler, order table, rename credits,     ring register. A cut capture or update
-                  owed credits, error bits, core side of the ring.    ends without a transfer, and a request
-                  Sets all enables.                                   raised before the release is not taken.
+``rst_n``         queues, scheduler, order table, rename credits,     ring register. An update that it cuts
+                  owed credits, error bits, core side of the ring.    has no effect after the release. A
+                  Sets all enables.                                   capture that it cuts loads either the
+                                                                      frame that the core sampled before the
+                                                                      reset or nothing. A request raised
+                                                                      before the release is not taken.
 ``ring_rst_n``    ring register, ring side of the crossing            enables and traffic. A cut update is
                                                                       applied whole or not at all, a cut
                                                                       capture loads nothing.
@@ -551,10 +554,11 @@ lose their extracted parasitics ahead of the hold repair.
 7.1 H-tree
 ----------
 
-The top's tree from the west pin to the eight taps is a scripted H-tree on M6
-and M7 within the spine, rebuilt by make, with double-width, double-spacing
-wires. Its segments are listed below, with x measured from the west edge of
-the die.
+The top's tree from the west pin to the eight taps is a scripted H-tree on
+M6 and M7 within the spine, rebuilt by make. Its nets up to the column nodes
+are routed at the layers' own width with double spacing, and the short
+column nets into the partitions' pin edges take the default rule. Its
+segments are listed below, with x measured from the west edge of the die.
 
 ==============  ===============================  =============================  =======
 segment         from                             to                             length
@@ -569,10 +573,14 @@ drop            column centre                    north and south taps           
 Each tap is therefore 424 um from the pin. Buffers stand at the pin, at
 x = 114 um on the trunk and at the centre, quarter and column nodes, and no
 span exceeds 114 um. At SS with a 40 ps input slew a ``BUFx12f`` takes 41 to
-52 ps for the 19 to 37 fF of one or two spans, and 114 um of double-width M7
-(6.3 ohm/um, 0.145 fF/um) adds about 8 ps. The five stages take about 250 ps,
-within the tree's 300 ps budget. With buffers every 60 um the same path is
-estimated at about 385 ps (*Micro-op merge unit: design review*, DR-10).
+52 ps for the 19 to 37 fF of one or two spans. A span of 114 um at the layers'
+own width adds about 16 ps on M7 (12.5 ohm/um, 0.147 fF/um) and 18 ps on M6
+(11.9 ohm/um, 0.176 fF/um), from the platform's layer values with a 3 fF
+load. The five stages take about 275 ps, within the tree's 300 ps budget.
+Flat timing of release 1.2 gives 220.0 to 223.5 ps at SS from the clock pin
+to the column buffers' outputs (run record 2026-12-26-release-1.2). With
+buffers every 60 um the same path is estimated at about 385 ps (*Micro-op
+merge unit: design review*, DR-10).
 
 7.2 Partition and spine trees
 -----------------------------
