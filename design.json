@@ -15,9 +15,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=patterns", "+test=steering +seed=2", "+test=latency +seed=3",
-                 "+test=flush_storm +seed=4", "+test=flush_timing +seed=5", "+test=reset_traffic +seed=6",
-                 "+test=reset_handshake +seed=7", "+test=ring +seed=8", "+test=credits +seed=9"]
+    "plusargs": ["+test=workload", "+test=patterns", "+test=pairs +seed=10", "+test=steering +seed=2",
+                 "+test=latency +seed=3", "+test=flush_storm +seed=4", "+test=flush_timing +seed=5",
+                 "+test=reset_traffic +seed=6", "+test=reset_handshake +seed=7", "+test=ring +seed=8", "+test=credits +seed=9"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/merge_model.sv",

@@ -202,12 +202,20 @@ cycle  unit                                             decode clusters, rename,
 =====  ===============================================  ================================================
 
 The decode clusters and rename must be reset with the unit, by the same
-assertion of the core reset, and must have left reset by cycle 16, so that no
-initial credit is sent to a unit still in reset (*Micro-op merge unit: design
-review*, R2-4). A cluster holds no credit until cycle 16, so it sends
+assertion of the core reset, and must have left reset by cycle 16, so that
+no initial credit is sent to a unit still in reset (*Micro-op merge unit:
+design review*, R2-4). A cluster holds no credit until cycle 16, so it sends
 nothing before then. The first block after a core reset carries sequence
 number 0. Rename's credit pool must not exceed 127 credits, and full rate
 needs 48 credits plus 8 for each cycle of rename's turnaround.
+
+Full rate also needs the three oldest blocks in three partitions, because a
+partition reads one row a cycle and a take stops at the second block of one
+partition. Decode must steer so, for example round-robin over at least
+three enabled clusters. Steering that puts two of the three oldest blocks in
+one partition gets less: the bench's ``pairs`` run, which sends blocks two
+in a row to one cluster, gives 6.125 micro-ops a cycle (run record
+2026-12-26-pairs-throughput).
 
 After a core reset, ring commands are taken from the fourth ``ring_clk`` edge
 after core cycle 3 at the latest. After a ring reset, shifts and commands are
@@ -538,10 +546,11 @@ The sign-off command gives SIGNOFF PASS at both levels in release 1.2 (run
 build passes: flat timing in both modes at SS and FF (worst setup +17.1 ps
 at SS, hold +7.6 ps at FF) with flat timing and the views within 10 ps on
 every class (worst -9.5 ps), the flat clock tree (skew across both levels
-55.8 ps at SS), the cell share, the IR sum of both levels, the
-read-to-rename latency, the four-state simulation, the boundary hold
-table, the table of tap arrivals and inter-partition hold at FF, and the
-partition wells. No known miss is listed. The partition's own sign-off
-reads +3.0 ps of hold at FF, on a decode input timed against its port
-budget (+7.7 ps in release 1.1), and the open items are kept in the
-README.
+55.8 ps at SS), the cell share, the IR sum of both levels, the read-to-
+rename latency, the four-state simulation, the boundary hold table, the
+table of tap arrivals and inter-partition hold at FF, and the partition
+wells. The throughput of eight micro-ops a cycle is not met when two of the
+three oldest blocks lie in one partition (6.125 with blocks steered in
+pairs, section 3.2). The partition's own sign-off reads +3.0 ps of hold at
+FF, on a decode input timed against its port budget (+7.7 ps in release
+1.1), and the open items are kept in the README.

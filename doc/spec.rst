@@ -738,13 +738,18 @@ summed-drop check adds the two for each partition and holds the sum to 3%.
 The workload run of the testbench prints ``FIGURE uops_per_cycle``, which
 sign-off reads as ``bench_uops_per_cycle`` and holds to at least 8.0. It is
 the number of micro-ops presented on the rename port per cycle, counted over
-the cycles whose take had at least eight micro-ops in the three oldest blocks
-visible to the scheduler (section 3.2) and at least eight rename credits. The
-workload steers blocks round-robin over eight clusters, has no flush in the
-counted window and gives rename 64 credits. Full rate needs the three oldest
-blocks in three partitions, because a partition reads one row a cycle. The
-target is therefore stated for round-robin steering over at least three
-enabled clusters.
+the cycles whose take had at least eight micro-ops in the three oldest
+blocks visible to the scheduler (section 3.2) and at least eight rename
+credits. The workload steers blocks round-robin over eight clusters, has no
+flush in the counted window and gives rename 64 credits. Full rate needs the
+three oldest blocks in three partitions, because a partition reads one row a
+cycle. The target is therefore met for round-robin steering over at least
+three enabled clusters. Other steering, which puts two of the three oldest
+blocks in one partition, misses the target of eight, because the take stops
+at the second of them. The ``pairs`` run steers blocks 2n and 2n+1, of 4 to
+8 micro-ops each, to cluster n mod 8 and prints its rate without judging
+it: 6.125 micro-ops a cycle over 2,000 counted cycles (run record
+2026-12-26-pairs-throughput).
 
 11. Protocol models
 ===================
@@ -798,6 +803,8 @@ run                    content
                        for power
 ``patterns``           block sizes 1,1,6 and 3,3,2 and 2,7,5,1 repeated, each
                        with its throughput figure
+``pairs``              blocks steered two in a row to one cluster, the
+                       throughput figure printed and not judged
 ``steering``           a stalled cluster, one and two enabled clusters, flushes
                        whose next block lands in the flushed block's partition
 ``latency``            the idle latencies of the interface on every partition,

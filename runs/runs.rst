@@ -55,6 +55,7 @@ release 1.2           uop_queue   signoff      +46.2      0      +3.0       0   
 release 1.2, ECO      uop_merge   eco          +17.9      --     +8.1       --        --     --           2026-12-26-release-1.2
 release 1.2           uop_merge   signoff      +17.1      0      +8.1       0         0      2,080 (c)    2026-12-26-release-1.2
 ECO order, 70bf239    uop_queue   slack        +46.3      --     +8.0       --        --     --           2026-12-26-release-1.2
+pairs steering        uop_merge   bench        --         --     --         --        --     --           2026-12-26-pairs-throughput
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and

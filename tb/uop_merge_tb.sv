@@ -119,6 +119,7 @@ module uop_merge_tb;
   // ==========================================================================
   localparam int RR     = 0;
   localparam int RANDOM = 1;
+  localparam int PAIRS  = 2;
 
   bit          steer_on;
   bit          steer_hold;
@@ -457,6 +458,8 @@ module uop_merge_tb;
       return -1;
     if (steer_mode == RANDOM)
       return steer_set[rnd(steer_set.size())];
+    if (steer_mode == PAIRS)
+      return steer_set[(steer_pos / 2) % steer_set.size()];
     return steer_set[steer_pos % steer_set.size()];
   endfunction
 
@@ -1171,6 +1174,7 @@ module uop_merge_tb;
     case (test_name)
       "workload":        test_workload();
       "patterns":        test_patterns();
+      "pairs":           test_pairs();
       "steering":        test_steering();
       "latency":         test_latency();
       "flush_storm":     test_flush_storm();

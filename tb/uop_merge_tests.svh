@@ -64,6 +64,27 @@
   endtask
 
   // ==========================================================================
+  // Pairs: blocks 2n and 2n+1 to cluster n mod 8, no flush
+  // ==========================================================================
+  // The rate is printed and not judged. A partition reads one row a cycle,
+  // so a take stops at the second block of a pair.
+  task automatic test_pairs();
+    cycle_limit = 12000;
+    bring_up();
+    traffic(8'hff, PAIRS);
+    size_min   = 4;
+    size_max   = 8;
+    wrong_path = 0;
+    steer_on   = 1;
+    cycles(60);
+    model.fig_on = 1;
+    cycles(2000);
+    model.fig_on = 0;
+    report_figure("pairs_uops_per_cycle", 0);
+    check_credit_full("pairs");
+  endtask
+
+  // ==========================================================================
   // Block patterns that finish up to three blocks a cycle
   // ==========================================================================
   task automatic test_patterns();

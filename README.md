@@ -57,11 +57,14 @@ since, with its reason in the specification's section 6.5: the partition's
 Timing is at SS with 5% OCV and the specification's uncertainty unless
 stated. The banks have a typical-only model, so their paths, power and IR
 drop are estimates. All figures are from release 1.2, the build of commit
-82b6801 (`2026-12-26-release-1.2`).
+82b6801 (`2026-12-26-release-1.2`), except the throughput with blocks
+steered in pairs, which comes from the bench of the commit that added its
+run (`2026-12-26-pairs-throughput`).
 
 | target | specification | measured |
 |---|---|---|
-| throughput, workload | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
+| throughput, round-robin steering over 3 or more clusters | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
+| throughput, two of the three oldest blocks in one partition | 8.0 micro-ops a cycle | not met: 6.125 (bench, `test=pairs`, blocks steered two in a row to one cluster), since a partition reads one row a cycle |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +46.2 ps SS, hold +3.0 ps FF |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.1 ps SS, hold +8.1 ps FF |
 | flat timing, func SS / FF | met | setup +17.1 / +282.0 ps, hold +27.9 / +7.6 ps |
@@ -101,7 +104,7 @@ views`. The DRC deck's windows over several draws are recorded in
 
 Closed: the specification, interface, budgets, integration notes and review
 table; the full-size RTL of both levels, frozen; the self-checking testbench
-(ten runs, all passing) with its reference model, mutants and coverage in
+(eleven runs, all passing) with its reference model, mutants and coverage in
 CI; constraints by mode; both levels through scan, clock tree, routing, ECO
 and GDS with SIGNOFF PASS in release 1.0, in the build of commit eddffb4
 and in releases 1.1 and 1.2, including the top's lvs wells item, which passes since both
@@ -139,6 +142,14 @@ clock-sinks-SS`), and a slew repair by driver size in the partition's ECO.
 
 Open:
 
+- Throughput is eight micro-ops a cycle only when the three oldest blocks
+  lie in three partitions, as with round-robin steering over at least
+  three enabled clusters. A partition reads one row a cycle, so a take
+  stops at the second of two blocks in one partition. The bench's `pairs`
+  run, which steers blocks two in a row to one cluster, prints 6.125
+  micro-ops a cycle over 2,000 counted cycles (run record
+  `2026-12-26-pairs-throughput`); the target is not met for such steering,
+  and it cannot be without another partition architecture.
 - The DRC deck checks a sample of 10 um windows in each run. Over the
   11 draws of release 1.2 at the top (seeds 0 to 4 and 7 to 12) it
   checked 633 of the 920 windows (92.9% of the top's signal wire), and
@@ -203,7 +214,7 @@ Both protocol models (`make model`) find no error: 5.0 million states in
 The test command is `make test`, which CI runs through `.ci/run`:
 
 - `signoff run signoff/uop_merge.toml --only lock,design,bench,coverage,mutants`
-  (the bench's ten runs, coverage of 90% of lines and branches, mutants)
+  (the bench's eleven runs, coverage of 90% of lines and branches, mutants)
 - the partition's flow through global placement, which fails on an
   unconstrained endpoint, an SDC pattern that matches nothing, an illegal
   macro or an unconnected supply (`make -C flow ci`)
