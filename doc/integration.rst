@@ -15,10 +15,11 @@ on the control ring's ``ring_clk`` at 100 MHz. Its ports and transfer rules
 are given in *Micro-op merge unit: interface*, which is normative. These
 notes give what core integration needs beyond them.
 
-Every measured figure below comes from release 1.2, the build of commit
-82b6801 from a clean checkout (run 2026-12-26-release-1.2), in which both
-levels end in SIGNOFF PASS and its hand-off views were written. Release 1.1
-(run 2026-12-25-release-1.1, commit 5b962d8) and release 1.0 (run
+Every measured figure below comes from release 1.3, the build of commit
+7901ceb from a clean checkout (run 2026-12-26-release-1.3), in which both
+levels end in SIGNOFF PASS and its hand-off views were written. Releases
+1.2 (run 2026-12-26-release-1.2, commit 82b6801), 1.1 (run
+2026-12-25-release-1.1, commit 5b962d8) and 1.0 (run
 2026-12-25-release-1.0, commit 3820fb0) came before.
 
 1. Hand-off views
@@ -106,15 +107,15 @@ registers of that clock at the level concerned. At the top these are the
 top's own registers, whose local trees are built to clock them together with
 the partitions' registers. The table gives this reference latency in each
 corner, as ``make views`` measured it on the final database and SPEF of
-release 1.2 (run 2026-12-26-release-1.2). The two modes give the same
+release 1.3 (run 2026-12-26-release-1.3). The two modes give the same
 figures.
 
 =========  ============  ========  ========  ========
 level      clock         SS        TT        FF
 =========  ============  ========  ========  ========
-top        ``clk``       381.7 ps  288.5 ps  235.1 ps
-top        ``ring_clk``  316.3 ps  221.8 ps  171.7 ps
-partition  ``clk``       196.5 ps  140.4 ps  108.7 ps
+top        ``clk``       378.5 ps  285.8 ps  232.8 ps
+top        ``ring_clk``  304.7 ps  215.0 ps  166.8 ps
+partition  ``clk``       196.6 ps  140.4 ps  108.7 ps
 =========  ============  ========  ========  ========
 
 The partition's figure counts from its tap and applies to its own hand-off
@@ -127,8 +128,8 @@ register of the top in the sign-off of the same build is given below.
 ============  ========  ========  ========  ===============
 clock         SS        TT        FF        port registers
 ============  ========  ========  ========  ===============
-``clk``       20.7 ps   14.2 ps   10.7 ps   654
-``ring_clk``  19.2 ps   20.2 ps   22.2 ps   6 (7 in shift)
+``clk``       20.5 ps   14.0 ps   10.5 ps   654
+``ring_clk``  14.3 ps   16.3 ps   18.6 ps   6 (7 in shift)
 ============  ========  ========  ========  ===============
 
 The core's clock tree must balance the unit's ``clk`` pin as a sink with its
@@ -137,7 +138,7 @@ own insertion delay equal to the reference latency of the corner, so that
 clusters, rename and the branch unit (*Micro-op merge unit: design review*,
 R2-5). ``ring_clk`` is balanced against the ring's neighbours in the same
 way. A tree balanced to the pin instead clocks the unit's registers about
-382 ps late at SS. Every input then loses about that much hold slack, and
+379 ps late at SS. Every input then loses about that much hold slack, and
 every output as much setup slack.
 
 Any difference left between the two at one corner is skew on every port
@@ -223,9 +224,9 @@ taken from ring cycle 3.
 
 The testbench's ``reset_traffic`` and ``reset_handshake`` runs check these
 rules, at the minimum reset lengths among others, and its ``credits`` run
-checks the largest rename pool. All ten runs passed on the RTL and on the
-final netlist in the top's sign-off of release 1.2 (run
-2026-12-26-release-1.2).
+checks the largest rename pool. All eleven runs passed on the RTL and on the
+final netlist in the top's sign-off of release 1.3 (run
+2026-12-26-release-1.3).
 
 3.3 Flush
 ---------
@@ -315,7 +316,7 @@ ports                                                y
 The unit routes signals on M1 to M7 and its power grid on M8 and M9, so it
 leaves no layer free for the core's signals over it. The partitions inside
 have all 837 signal pins on M5 and their power pins on M6, as the
-partition's abstract of release 1.2 (run 2026-12-26-release-1.2) gives
+partition's abstract of release 1.3 (run 2026-12-26-release-1.3) gives
 them.
 
 5. Power
@@ -355,8 +356,8 @@ the drops of the two levels add (*Micro-op merge unit: specification*, section 9
 typical corner's 0.7 V that is 7, 14 and 21 mV. The drop of the package and
 of the core's grid above the bumps is not included and belongs to the
 core's own share. The drops measured by the sign-off of each level in the
-release 1.2 (run 2026-12-26-release-1.2) are given below, the same to
-0.01% as in release 1.1.
+release 1.3 (run 2026-12-26-release-1.3) are given below, the same to
+0.01% as in releases 1.1 and 1.2.
 
 ==================================  ======  =================  =================
 level                               budget  VDD                VSS
@@ -372,10 +373,10 @@ The power behind it is listed below.
 ==================================  ==========  ====================================================
 item                                power       source
 ==================================  ==========  ====================================================
-whole unit, workload, TT            407.5 mW    top sign-off, release 1.2 (run
-                                                2026-12-26-release-1.2)
-each partition, workload, TT        49.51 mW    partition sign-off, release 1.2 (run
-                                                2026-12-26-release-1.2)
+whole unit, workload, TT            407.6 mW    top sign-off, release 1.3 (run
+                                                2026-12-26-release-1.3)
+each partition, workload, TT        49.52 mW    partition sign-off, release 1.3 (run
+                                                2026-12-26-release-1.3)
 each bank, as budgeted              0.6 mW      specification
 ==================================  ==========  ====================================================
 
@@ -395,7 +396,7 @@ alone, and chain 8 through the top's own registers, the core clock's first
 and the ring clock's last. The flow stitches each chain in placement order
 after global placement. The chains' ports, lengths and parity are listed in
 *Micro-op merge unit: interface*, section 2, as read from the scan reports
-of both levels of release 1.2. The shift simulation of that build passed
+of both levels of release 1.3. The shift simulation of that build passed
 through all nine chains on the final netlist.
 
 ASAP7's scan flip-flop (``SDFHx1``) has only the inverting output QN, and each link runs from QN to
@@ -421,19 +422,19 @@ and the link holds its data for any skew between the two trees up to half
 the shift period. The latch does not invert and adds no shift cycle, so it
 changes neither the length nor the parity above.
 
-The shift timing is given below, with setup and hold from the top's
-sign-off, timed through the partition's views, and setup and hold also
-timed flat across both levels. Each figure is the worst of any path in
-``shift`` mode, and each row names the build that it comes from.
+The shift timing of release 1.3 is given below, with setup and hold from
+the top's sign-off, timed through the partition's views, and also timed
+flat across both levels. Each figure is the worst of any path in ``shift``
+mode.
 
-====================  ====================  ==============  ==============
-figure                build                 SS              FF
-====================  ====================  ==============  ==============
-setup, sign-off       commit eddffb4        +4.24 ns        +4.47 ns
-hold, sign-off        commit eddffb4        +15.5 ps        +7.5 ps
-setup, flat           release 1.2           +4,219.9 ps     +4,458.7 ps
-hold, flat            release 1.2           +27.9 ps        +7.6 ps
-====================  ====================  ==============  ==============
+====================  ==============  ==============
+figure                SS              FF
+====================  ==============  ==============
+setup, sign-off       +4,224.3 ps     +4,463.4 ps
+hold, sign-off        +34.0 ps        +8.5 ps
+setup, flat           +4,224.3 ps     +4,463.4 ps
+hold, flat            +27.9 ps        +8.0 ps
+====================  ==============  ==============
 
 7. Control ring
 ===============
@@ -493,15 +494,15 @@ OAI21 and a tie-low cell. Cluster n is named ``spare_<n>_<role>``, with
 its tie cell ``spare_<n>_tie`` driving ``spare_<n>_low``, and every input
 of the cluster, the flip-flops' clock pins included, is on that net. The
 rules by which the flow places them are given in *Micro-op merge unit:
-specification*, section 6.6. The clusters of the release 1.2 build (run
-2026-12-26-release-1.2) are listed below. Each partition copy holds the
+specification*, section 6.6. The clusters of the release 1.3 build (run
+2026-12-26-release-1.3) are listed below. Each partition copy holds the
 partition's clusters.
 
 =========  ========  ========  ================  ==========================
 level      clusters  area      share of cells    farthest register
 =========  ========  ========  ================  ==========================
 partition  14        20.0 um2  1.11%             22.2 um
-top        21        30.0 um2  1.44%             21.4 um
+top        24        34.3 um2  1.64%             22.3 um
 =========  ========  ========  ================  ==========================
 
 The top's clusters include one beside the flush ports, two at the ends of
@@ -522,14 +523,14 @@ metal-only ECO flow itself is not part of this release.
 Decap cells are placed ahead of detailed routing, the bank rows and the
 scheduler's centre group first, and fill after routing is filler cells
 only. The decap of both levels, as fill after routing in the build of
-commit eddffb4 and as placed ahead of routing in releases 1.1 and 1.2, is
+commit eddffb4 and as placed ahead of routing in releases 1.2 and 1.3, is
 listed below.
 
 =========  ==========================  ==========================  ==========================
-level      build of eddffb4 (as fill)  release 1.1 (before route)  release 1.2 (before route)
+level      build of eddffb4 (as fill)  release 1.2 (before route)  release 1.3 (before route)
 =========  ==========================  ==========================  ==========================
-partition  2,643.2 um2, 11,807 cells   1,095.9 um2, 4,969 cells    1,103.7 um2, 5,010 cells
-top        23,012.5 um2, 82,408 cells  9,086.2 um2, 35,937 cells   9,090.1 um2, 35,979 cells
+partition  2,643.2 um2, 11,807 cells   1,103.7 um2, 5,010 cells    1,103.7 um2, 5,010 cells
+top        23,012.5 um2, 82,408 cells  9,090.1 um2, 35,979 cells   9,076.8 um2, 35,961 cells
 =========  ==========================  ==========================  ==========================
 
 Decap now takes at most 70% of a gap in the priority regions and 40%
@@ -541,16 +542,14 @@ not depend on them.
 9. Known misses
 ===============
 
-The sign-off command gives SIGNOFF PASS at both levels in release 1.2 (run
-2026-12-26-release-1.2), and every one of the project's own checks of that
-build passes: flat timing in both modes at SS and FF (worst setup +17.1 ps
-at SS, hold +7.6 ps at FF) with flat timing and the views within 10 ps on
-every class (worst -9.5 ps), the flat clock tree (skew across both levels
-55.8 ps at SS), the cell share, the IR sum of both levels, the read-to-
-rename latency, the four-state simulation, the boundary hold table, the
-table of tap arrivals and inter-partition hold at FF, and the partition
+The sign-off command gives SIGNOFF PASS at both levels in release 1.3 (run
+2026-12-26-release-1.3), and every one of the project's own checks of that
+build passes: flat timing in both modes at SS and FF (worst setup +32.3 ps
+at SS, hold +8.0 ps at FF) with flat timing and the views within 10 ps on
+every class (worst -8.1 ps), the flat clock tree (skew across both levels
+59.4 ps at SS), the cell share, the IR sum of both levels, the
+read-to-rename latency, the four-state simulation, the boundary hold table,
+the table of tap arrivals and inter-partition hold at FF, and the partition
 wells. The throughput of eight micro-ops a cycle is not met when two of the
 three oldest blocks lie in one partition (6.125 with blocks steered in
-pairs, section 3.2). The partition's own sign-off reads +3.0 ps of hold at
-FF, on a decode input timed against its port budget (+7.7 ps in release
-1.1), and the open items are kept in the README.
+pairs, section 3.2). The other open items are kept in the README.

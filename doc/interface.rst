@@ -86,7 +86,7 @@ ends in the ring clock's registers. Chain 8 passes from ``clk`` to
 ``clk`` is low, so the link tolerates up to half a period of skew between
 the two clocks. Both resets are held high. Each scan flop inverts, so a
 chain inverts its data when it holds an odd number of flops. The chains of
-the final netlist of release 1.2 are listed below.
+the final netlist of release 1.3 are listed below.
 
 =====  ======================================  =====  ========
 chain  registers                               flops  inverted

@@ -577,8 +577,8 @@ span exceeds 114 um. At SS with a 40 ps input slew a ``BUFx12f`` takes 41 to
 own width adds about 16 ps on M7 (12.5 ohm/um, 0.147 fF/um) and 18 ps on M6
 (11.9 ohm/um, 0.176 fF/um), from the platform's layer values with a 3 fF
 load. The five stages take about 275 ps, within the tree's 300 ps budget.
-Flat timing of release 1.2 gives 220.0 to 223.5 ps at SS from the clock pin
-to the column buffers' outputs (run record 2026-12-26-release-1.2). With
+Flat timing of release 1.3 gives 217.6 to 220.5 ps at SS from the clock pin
+to the column buffers' outputs (run record 2026-12-26-release-1.3). With
 buffers every 60 um the same path is estimated at about 385 ps (*Micro-op
 merge unit: design review*, DR-10).
 

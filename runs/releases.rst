@@ -18,4 +18,5 @@ release  commit built  run record                   date
 1.0      3820fb0       2026-12-25-release-1.0       2026-12-25
 1.1      5b962d8       2026-12-25-release-1.1       2026-12-25
 1.2      82b6801       2026-12-26-release-1.2       2026-12-26
+1.3      7901ceb       2026-12-26-release-1.3       2026-12-26
 =======  ============  ===========================  ==========

@@ -56,6 +56,10 @@ release 1.2, ECO      uop_merge   eco          +17.9      --     +8.1       --  
 release 1.2           uop_merge   signoff      +17.1      0      +8.1       0         0      2,080 (c)    2026-12-26-release-1.2
 ECO order, 70bf239    uop_queue   slack        +46.3      --     +8.0       --        --     --           2026-12-26-release-1.2
 pairs steering        uop_merge   bench        --         --     --         --        --     --           2026-12-26-pairs-throughput
+release 1.3, ECO      uop_queue   eco          +45.8      --     +8.0       --        --     --           2026-12-26-release-1.3
+release 1.3           uop_queue   signoff      +46.3      0      +8.0       0         0      1,810 (c)    2026-12-26-release-1.3
+release 1.3, ECO      uop_merge   eco          +33.7      --     +8.5       --        --     --           2026-12-26-release-1.3
+release 1.3           uop_merge   signoff      +33.7      0      +8.5       0         0      2,094 (c)    2026-12-26-release-1.3
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and

@@ -8,10 +8,10 @@ from the three oldest blocks, and the partitions' rotated rows are merged
 onto an eight-slot rename port. It is built in ASAP7 at 933 MHz, with eight
 hardened copies of the partition (64 banks) around an east-west spine.
 
-![The routed unit, release 1.2](runs/2026-12-26-release-1.2.png)
+![The routed unit, release 1.3](runs/2026-12-26-release-1.3.png)
 
-The picture shows the routed unit of release 1.2 (run record
-`2026-12-26-release-1.2`, `make -C flow uop_merge-picture`): the banks in
+The picture shows the routed unit of release 1.3 (run record
+`2026-12-26-release-1.3`, `make -C flow uop_merge-picture`): the banks in
 dark grey (drawn from the partition's placement, since they have no
 layout), the partitions' cells in blue, the spine's cells in orange, the
 10 um channels in white between the partition outlines, and the spare
@@ -19,32 +19,21 @@ clusters as red squares.
 
 ## Status
 
-Release 1.2 is the build of commit 82b6801 from a clean checkout (run
-record `2026-12-26-release-1.2`; releases are listed in
+Release 1.3 is the build of commit 7901ceb from a clean checkout (run
+record `2026-12-26-release-1.3`; releases are listed in
 `runs/releases.rst`). In it the partition (`uop_queue`) and the top
 (`uop_merge`) each end in SIGNOFF PASS, flat timing across both levels
 meets in func and shift mode at SS and FF, the partition's timing views
 agree with flat timing within 10 ps on every class, and every own check
-passes. `signoff/pending` holds no row. New in this release: the
-partition's last clock stages balanced (clock gates of four flip-flops or
-fewer as RVT `ICGx1`, and `BUFx16f` leaves under the bank buffers), which
-took the skew across both levels at SS from 77.6 ps in release 1.1 to
-55.8 ps, and a slew repair in the partition's ECO, by driver size.
+passes. New in this release: the partition's ECO reads the extracted
+parasitics before its constraints, as sign-off does, so its own hold at
+FF is +8.0 ps (+3.0 ps in release 1.2), and the bench's `pairs` run, which
+prints the throughput when blocks are steered two in a row to one cluster.
+The commits since 7901ceb change documents and run records only.
 
-The partition's own hold at FF came out at +3.0 ps in release 1.2 (+7.7
-ps in release 1.1; flat hold at FF is +7.6 ps), because its ECO read the
-constraints before the extracted parasitics and so timed the port budgets
-from another reference register than sign-off. Commit 70bf239, after the
-release, reads them in the other order; on the partition of release 1.2 its
-ECO then ends at +8.0 ps, and sign-off's slack check reads +8.0 ps
-(section 3 of the run record). That change to the partition's ECO is the
-only flow change between 82b6801 and the head of main, and no top or
-release has been built with it. The other commits since 82b6801 change
-documents, run records and the clock-sinks report of the own checks.
-
-Release 1.1 (commit 5b962d8, run record `2026-12-25-release-1.1`) and
-release 1.0 (commit 3820fb0, run record `2026-12-25-release-1.0`) came
-before.
+Release 1.2 (commit 82b6801, run record `2026-12-26-release-1.2`), release
+1.1 (commit 5b962d8, run record `2026-12-25-release-1.1`) and release 1.0
+(commit 3820fb0, run record `2026-12-25-release-1.0`) came before.
 
 RTL freeze is declared at commit 049d032, with the partition outline of
 104 x 69.12 um and the top's die of 456 x 198.24 um (*Micro-op merge unit:
@@ -56,49 +45,47 @@ since, with its reason in the specification's section 6.5: the partition's
 
 Timing is at SS with 5% OCV and the specification's uncertainty unless
 stated. The banks have a typical-only model, so their paths, power and IR
-drop are estimates. All figures are from release 1.2, the build of commit
-82b6801 (`2026-12-26-release-1.2`), except the throughput with blocks
-steered in pairs, which comes from the bench of the commit that added its
-run (`2026-12-26-pairs-throughput`).
+drop are estimates. All figures are from release 1.3, the build of commit
+7901ceb (`2026-12-26-release-1.3`).
 
 | target | specification | measured |
 |---|---|---|
 | throughput, round-robin steering over 3 or more clusters | 8.0 micro-ops a cycle | 8.000 (bench, `test=workload`) |
 | throughput, two of the three oldest blocks in one partition | 8.0 micro-ops a cycle | not met: 6.125 (bench, `test=pairs`, blocks steered two in a row to one cluster), since a partition reads one row a cycle |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +46.2 ps SS, hold +3.0 ps FF |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +17.1 ps SS, hold +8.1 ps FF |
-| flat timing, func SS / FF | met | setup +17.1 / +282.0 ps, hold +27.9 / +7.6 ps |
-| flat timing, shift SS / FF | met | setup +4,219.9 / +4,458.7 ps, hold +27.9 / +7.6 ps |
-| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -9.5 ps, block push hold at SS) |
-| slew at the partition pins, flat | 320 ps | 247.4 ps worst |
-| tap arrival spread, SS / FF | 15 ps | 6.2 / 5.3 ps |
-| skew across both levels, SS / FF | 100 ps | 55.8 / 52.2 ps |
-| insertion delay, SS | 595 ps | 441.6 ps |
-| hold buffers, both levels | under 10% of cell area | 5.73% |
-| SLVT, both levels | at most 32% of cells | 11.05% |
-| partition utilization | 56% | 54.45% |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +46.3 ps SS, hold +8.0 ps FF |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +33.7 ps SS, hold +8.5 ps FF |
+| flat timing, func SS / FF | met | setup +32.3 / +292.0 ps, hold +27.9 / +8.0 ps |
+| flat timing, shift SS / FF | met | setup +4,224.3 / +4,463.4 ps, hold +27.9 / +8.0 ps |
+| flat against views, 8 path classes | within 10 ps | all within 10 ps at SS and FF (worst -8.1 ps, block push hold at SS) |
+| slew at the partition pins, flat | 320 ps | 264.1 ps worst |
+| tap arrival spread, SS / FF | 15 ps | 2.3 / 2.0 ps |
+| skew across both levels, SS / FF | 100 ps | 59.4 / 53.0 ps |
+| insertion delay, SS | 595 ps | 436.6 ps |
+| hold buffers, both levels | under 10% of cell area | 5.89% |
+| SLVT, both levels | at most 32% of cells | 11.01% |
+| partition utilization | 56% | 54.50% |
 | channels between partitions | at most 10 um | 10.00 um |
 | static IR drop, partition | 1% | 0.54% VDD, 0.66% VSS |
 | static IR drop, top | 2% | 1.64% VDD, 1.81% VSS |
 | summed IR drop, both levels | 3% | 2.18% VDD, 2.47% VSS |
 | queue read to rename port | 4 cycles | 4 cycles |
 | hold at FF across partition pins | met | met in every class and copy, no path between partitions |
-| spare cells, each level | 1% to 2% of cell area, every register within 25 um | partition 1.11% (14 clusters, 22.2 um), top 1.44% (21 clusters, 21.4 um) |
-| cells, partition with 8 banks | about 20,000 | 14,045 placed |
-| cells, top's own | about 10,000 | 17,542 placed |
-| cells, whole unit | about 170,000 | 129,902 placed |
+| spare cells, each level | 1% to 2% of cell area, every register within 25 um | partition 1.11% (14 clusters, 22.2 um), top 1.64% (24 clusters, 22.3 um) |
+| cells, partition with 8 banks | about 20,000 | 14,093 placed |
+| cells, top's own | about 10,000 | 17,678 placed |
+| cells, whole unit | about 170,000 | 130,422 placed |
 | mutants caught, partition draw | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) |
 | mutants caught, top draw | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% |
 
 The tap arrivals and the hold slack at FF of every class of inter-partition
-path, per copy, are in `runs/2026-12-26-release-1.2-tap-hold.rst`, written
+path, per copy, are in `runs/2026-12-26-release-1.3-tap-hold.rst`, written
 by `make -C checks tap-hold-table`. The hand-off views' manifest of that
-build is `runs/2026-12-26-release-1.2-manifest.rst`, written by `make
+build is `runs/2026-12-26-release-1.3-manifest.rst`, written by `make
 views`. The DRC deck's windows over several draws are recorded in
-`runs/2026-12-26-release-1.2-drc-uop_merge.rst` and
-`runs/2026-12-26-release-1.2-drc-uop_queue.rst`, written by
-`make -C flow drc-coverage`.
+`runs/2026-12-26-release-1.3-drc-uop_queue.rst` for the partition and, for
+the top, in `runs/2026-12-26-release-1.2-drc-uop_merge.rst` of release
+1.2, both written by `make -C flow drc-coverage`.
 
 ## Closed and open
 
@@ -107,7 +94,7 @@ table; the full-size RTL of both levels, frozen; the self-checking testbench
 (eleven runs, all passing) with its reference model, mutants and coverage in
 CI; constraints by mode; both levels through scan, clock tree, routing, ECO
 and GDS with SIGNOFF PASS in release 1.0, in the build of commit eddffb4
-and in releases 1.1 and 1.2, including the top's lvs wells item, which passes since both
+and in releases 1.1, 1.2 and 1.3, including the top's lvs wells item, which passes since both
 levels use one tap cell; a buffer at every data pin of the
 partition, so that its views describe its pins as laid out; partition
 views whose setup and hold arcs carry the derates, over the input
@@ -138,7 +125,10 @@ several draws of windows at both levels with a coverage record
 (`make -C flow drc-coverage`); in release 1.2, the skew across both levels
 brought back within 70 ps at SS (55.8 ps) by the partition's last clock
 stages, traced with the clock-sinks report (`make -C checks
-clock-sinks-SS`), and a slew repair by driver size in the partition's ECO.
+clock-sinks-SS`), and a slew repair by driver size in the partition's ECO;
+in release 1.3, the partition's ECO timing with the extracted parasitics
+read before its constraints, which brought its own hold at FF from +3.0 to
++8.0 ps.
 
 Open:
 
@@ -151,49 +141,44 @@ Open:
   `2026-12-26-pairs-throughput`); the target is not met for such steering,
   and it cannot be without another partition architecture.
 - The DRC deck checks a sample of 10 um windows in each run. Over the
-  11 draws of release 1.2 at the top (seeds 0 to 4 and 7 to 12) it
-  checked 633 of the 920 windows (92.9% of the top's signal wire), and
-  over 11 draws of the partition 62 of its 77 windows (95.3%), with no
-  marker of a judged rule in any run
-  (`runs/2026-12-26-release-1.2-drc-uop_merge.rst` and `-uop_queue.rst`).
-  25 windows of the top with its wire (33,986 um), all but one in or at
-  the edge of the spine, and 15 of the partition (6,010 um) were never
-  drawn, so those windows have no DRC result. Three logic windows of the
-  partition below the bank row (6,3, 5,3 and 9,2) were never drawn in
-  release 1.1's 17 draws either. Release 1.1's record (15 top draws,
-  96.4% of wire) is thicker.
-- The partition's own hold at FF is +3.0 ps in release 1.2, below the
-  +7.7 ps of release 1.1 (flat hold at FF, +7.6 ps, is not affected). The
-  path is a decode input, timed against its port budget, into a
-  write-stage register. Cause: the partition's ECO read its constraints
-  before the extracted parasitics and counted the port budgets from
-  another reference register than sign-off. Commit 70bf239 reads them in
-  the other order and gave +8.0 ps on the release's partition; it is not
-  in a release, and the top has not been built with it.
+  17 draws of release 1.3 at the partition (seeds 0 to 16) it checked 63
+  of its 77 windows (95.7% of its signal wire), with no marker of a judged
+  rule in any run (`runs/2026-12-26-release-1.3-drc-uop_queue.rst`). The
+  top of release 1.3 was checked at seed 0 by its sign-off, and further
+  seeds are running; the last full record of the top is release 1.2's 11
+  draws (633 of 920 windows, 92.9% of wire, no judged marker). Windows that
+  no draw reached have no DRC result: 14 of the partition (5,480 um of
+  wire) in release 1.3, and 25 of the top with its wire in release 1.2.
+  Three logic windows of the partition below the bank row (6,3, 5,3 and
+  9,2, 3,302 um) were never drawn in the 45 draws of releases 1.1 to 1.3,
+  whose partition has the same floorplan, so the deck's sampling does not
+  reach them.
 - The partition's mutant draw leaves one survivor (29 of 30): the tag
   store's close enable of entry 52 stuck at 1. No test was added, since no
   stimulus that the interface allows shows it at a pin (*Micro-op merge
   unit: specification*, section 12.1); it stands as a known weakness of
   the bench.
 - The top ECO's timing repair met RSZ-0074 on net `_00258_` in release
-  1.1 and on `_00010_` in release 1.2, and passed once that net was held.
-  In trials of a slew repair (`repair_design`) after the timing repair in
-  the partition's ECO it stopped on one net after another, also in a second
-  global-routing session. Why the resizer's tree from the global routes
-  misses loads there is not established.
+  1.1 and on `_00010_` in release 1.2 (none in release 1.3), and passed
+  once that net was held. In trials of a slew repair (`repair_design`)
+  after the timing repair in the partition's ECO it stopped on one net
+  after another, also in a second global-routing session. Why the
+  resizer's tree from the global routes misses loads there is not
+  established.
 - Why the global router left the clock range M5 to M7 for the H-tree's
   centre net is not established; the range M6 to M7 keeps it in range in
   the runs made (run record `2026-12-25-clock-layers`).
 - The ECO's DRT-1231 recovery destroys the wires of the named pin's net
   and routes again (up to three tries). It was needed in the builds of
-  8ad7de7 and eddffb4, not in releases 1.1 and 1.2. Why an untouched pin loses its
+  8ad7de7 and eddffb4, not in releases 1.1 to 1.3. Why an untouched pin loses its
   access point is not established.
 - The metal-only ECO flow that would use the spare cells is not written.
 - The partition's views assume 35 / 30 / 25 ps of clock transition at the
-  partition's clock pin (SS / TT / FF), taken from the top as built. In
-  release 1.2, flat timing reads up to 45.7 ps at SS at the partitions'
-  first clock buffer (partition 4), above the 36 to 44 ps that the value
-  was taken from; the views were not written again with it.
+  partition's clock pin (SS / TT / FF), taken from the top as built in
+  release 1.0. In releases 1.2 and 1.3, flat timing reads up to 45.7 and
+  45.1 ps at SS at the partitions' first clock buffer (partition 4), above
+  the 36 to 44 ps that the value was taken from; the views were not
+  written again with it.
 - The banks' paths, power and IR drop rest on a typical-only model.
 - The partition's clock port has no buffer at its pin; its first cell is
   the clock tree's root buffer, which the view describes through its clock
