@@ -514,8 +514,74 @@ clock pin moved from the tie net to a leaf net of the clock tree nearby,
 and its timing and the leaf's skew must then be checked again. No spare is
 on a scan chain, so a fix that adds state leaves that state out of scan.
 The gates, tie cells and tie nets are dont_touch in the databases, so the
-timing repair of the flow and of the ECOs leaves them as placed. The
-metal-only ECO flow itself is not part of this release.
+timing repair of the flow and of the ECOs leaves them as placed.
+
+A metal-only fix is written as a patch, a Tcl file of connection edits,
+and is applied to the routed database of a level's eco variant
+(``6_final.odb`` with its SPEF) by the make targets below. Paths are given
+from the project root.
+
+::
+
+    make -C flow uop_queue-metal-eco   METAL_PATCH=eco/fix.tcl
+    make -C flow uop_queue-metal-check METAL_PATCH=eco/fix.tcl
+
+The top has ``uop_merge-metal-eco`` and ``uop_merge-metal-check``.
+``flow/metal_eco.tcl`` runs the patch between the start and the end of an
+incremental global route, destroys the wires of every net that the patch
+touched, and routes them again in detailed routing with the ECO's recovery
+from DRT-1231. The result is written as the variant ``metal``
+(``METAL_VARIANT``), which gets its own final report, SPEF and GDS, and
+the database after the edits, before routing, is kept as
+``6_metal_edit.odb``. No cell is added, removed, resized or moved, and the
+fill stays. The targets never rebuild the eco variant, because a patch
+names the nets of one database. The worst setup and hold at each corner
+before and after the patch are printed in the variant's ``6_metal.log``.
+
+A patch changes connections only through the procs of
+``flow/lib/metal_patch.tcl``, which are listed below. A pin is named
+``inst/PIN`` and a position is given in um.
+
+=================================  =============================================
+proc                               use
+=================================  =============================================
+``spare_pick role x y``            nearest unused spare of a role (``inv``,
+                                   ``buf``, ``nand``, ``nor``, ``mux``, ``aoi``,
+                                   ``oai``, ``dff``, or one cell such as
+                                   ``inv1``), by the distance of its origin
+``connect_pin pin net``            puts a pin on a net, off its old net
+``move_loads net pins``            puts each of the pins on the net
+``disconnect_pin pin``             leaves a pin unconnected
+``new_net name``                   creates a signal net
+``spare_clock flop [port]``        puts a spare flip-flop's clock pin on the
+                                   nearest register clock net of ``clk`` (or
+                                   ``port``) that no clock gate drives, by the
+                                   distance of its driver
+``net_of``, ``driver_of``,         net of a pin, driving pin and input pins of
+``loads_of``, ``pin_location``     a net, origin of a pin's instance
+=================================  =============================================
+
+A used spare gate keeps its dont_touch mark. A spare flip-flop clocked by
+``spare_clock`` adds a load to its leaf, so its own timing and the leaf's
+skew must be checked in sign-off. The spare check of the level
+(``make -C flow uop_queue-spare-check``) is meant for the unpatched
+database, since it reports every input of a used spare as not tied low.
+
+``flow/check_metal_only.tcl`` reads the eco variant's database, applies the
+patch to it again in its own session, and compares the result with the
+ECO's database. It fails, with a ``FAULT`` line for each finding, when an
+instance was added, removed, resized, turned or moved, when a port changed
+its net, when a pin of a cell other than a spare changed its net without
+the patch moving it through its procs, when a pin does not end on the net
+that the patch gave it, when a touched net has no wire, and when an input
+is missing or cannot be read. It lists the spares used, the pins moved and
+the nets touched with their routed length, and lists up to 20 of the other
+nets whose wires changed and counts them, since the detailed router also
+moves wires of nets that the patch did not touch, the clock root's
+included. ``make -C flow check-metal-eco`` runs the flow and the
+check on a test patch of the partition, and ``make -C flow
+check-metal-faults`` shows the check failing on a patch that also resizes
+a register and on a missing database (run 2026-12-26-metal-eco).
 
 8.2 Decap
 ---------

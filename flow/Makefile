@@ -221,6 +221,37 @@ uop_queue-clean:
 	rm -f $(QUEUE_WORK)/*.stamp
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO of the partition
+# ----------------------------------------------------------------------------
+# A patch (METAL_PATCH, Tcl, a path from the project root) of connection
+# edits through the spare cells is applied to the eco variant's database
+# and routed into a variant of its own (METAL_VARIANT), with its own final
+# report and GDS. The eco variant is taken as it stands and is never
+# rebuilt here, since a patch names the nets of one database.
+METAL_VARIANT ?= metal
+metal_patch    = $(if $(filter /%,$(METAL_PATCH)),$(METAL_PATCH),$(ROOT_DIR)/$(METAL_PATCH))
+QUEUE_METAL    = $(QUEUE_WORK)/results/asap7/uop_queue/$(METAL_VARIANT)
+
+.PHONY: uop_queue-metal-eco uop_queue-metal-check
+
+uop_queue-metal-eco:
+	test -n "$(METAL_PATCH)" -a -f "$(metal_patch)" || { echo "uop_queue-metal-eco: no patch file '$(METAL_PATCH)'"; exit 1; }
+	test -s $(QUEUE_ECO)/6_final.odb -a -s $(QUEUE_ECO)/6_final.spef -a -s $(QUEUE_ECO)/6_final.sdc || \
+	    { echo "uop_queue-metal-eco: no eco variant in $(QUEUE_ECO)"; exit 1; }
+	rm -rf $(QUEUE_METAL) $(QUEUE_WORK)/logs/asap7/uop_queue/$(METAL_VARIANT) \
+	    $(QUEUE_WORK)/reports/asap7/uop_queue/$(METAL_VARIANT) $(QUEUE_WORK)/objects/asap7/uop_queue/$(METAL_VARIANT)
+	$(QUEUE_ORFS) FLOW_VARIANT=$(METAL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal \
+	    METAL_ODB=$(QUEUE_ECO)/6_final.odb METAL_SPEF=$(QUEUE_ECO)/6_final.spef \
+	    METAL_SDC=$(ROOT_DIR)/constraints/uop_queue.func.sdc METAL_PATCH=$(metal_patch)
+	$(QUEUE_ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
+	cp $(QUEUE_METAL)/6_1_fill.sdc $(QUEUE_METAL)/6_final.sdc
+
+uop_queue-metal-check:
+	CHECK_SOURCE=$(QUEUE_ECO)/6_final.odb CHECK_ODB=$(or $(CHECK_ODB),$(QUEUE_METAL)/6_final.odb) \
+	    METAL_PATCH=$(metal_patch) openroad -no_splash -no_init -threads $(QUEUE_CORES) -exit \
+	    $(FLOW_DIR)/check_metal_only.tcl 2>&1 | tee $(QUEUE_WORK)/metal_check_$(METAL_VARIANT).log
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -253,6 +284,41 @@ check-floorplan-faults:
 	grep -q "^FAULT spares: no spare_\* cluster" $(FLOORPLAN_FAULTS)/no_spares.log || \
 	    { echo "FAIL check-floorplan-faults: no fault on the missing spares"; exit 1; }
 	echo "PASS check-floorplan-faults: check_floorplan failed on both bad copies"
+
+# The metal-only ECO of the partition on its test patches. The good patch
+# puts two spare inverters in series on one net and must route and pass the
+# check. The bad one makes the same edit and resizes the register that the
+# net feeds, and the check must fail it on that cell. The check must also
+# fail without an ECO database.
+METAL_TESTS := $(QUEUE_WORK)/metal_tests
+
+.PHONY: check-metal-eco check-metal-faults
+check-metal-eco:
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile uop_queue-metal-eco \
+	    METAL_PATCH=tests/cases/metal_inverters.tcl METAL_VARIANT=metal_test
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile uop_queue-metal-check \
+	    METAL_PATCH=tests/cases/metal_inverters.tcl METAL_VARIANT=metal_test
+	echo "PASS check-metal-eco: the good patch routed and passed check_metal_only"
+
+check-metal-faults:
+	rm -rf $(METAL_TESTS)
+	mkdir -p $(METAL_TESTS)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile uop_queue-metal-eco \
+	    METAL_PATCH=tests/cases/metal_resize.tcl METAL_VARIANT=metal_fault > $(METAL_TESTS)/resize.make.log 2>&1
+	if $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile uop_queue-metal-check \
+	       METAL_PATCH=tests/cases/metal_resize.tcl METAL_VARIANT=metal_fault > $(METAL_TESTS)/resize.log 2>&1; then \
+	    echo "FAIL check-metal-faults: check_metal_only passed on the resized register"; exit 1; \
+	fi
+	grep -q "^FAULT master: " $(METAL_TESTS)/resize.log || \
+	    { echo "FAIL check-metal-faults: no fault on the resized register"; exit 1; }
+	if $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile uop_queue-metal-check \
+	       METAL_PATCH=tests/cases/metal_inverters.tcl METAL_VARIANT=metal_fault \
+	       CHECK_ODB=$(METAL_TESTS)/absent.odb > $(METAL_TESTS)/absent.log 2>&1; then \
+	    echo "FAIL check-metal-faults: check_metal_only passed without its database"; exit 1; \
+	fi
+	grep -q "^FAULT input: CHECK_ODB" $(METAL_TESTS)/absent.log || \
+	    { echo "FAIL check-metal-faults: no fault on the missing database"; exit 1; }
+	echo "PASS check-metal-faults: check_metal_only failed on the resized register and the missing database"
 
 early-inputs: uop_queue-early $(if $(wildcard $(FLOW_DIR)/uop_merge/Makefile.inc),uop_merge-early)
 

@@ -60,6 +60,8 @@ release 1.3, ECO      uop_queue   eco          +45.8      --     +8.0       --  
 release 1.3           uop_queue   signoff      +46.3      0      +8.0       0         0      1,810 (c)    2026-12-26-release-1.3
 release 1.3, ECO      uop_merge   eco          +33.7      --     +8.5       --        --     --           2026-12-26-release-1.3
 release 1.3           uop_merge   signoff      +33.7      0      +8.5       0         0      2,094 (c)    2026-12-26-release-1.3
+metal ECO, test       uop_queue   eco          +45.8      --     +8.0       --        0      --           2026-12-26-metal-eco
+metal ECO, test       uop_merge   eco          +33.7      --     +9.0       --        0      --           2026-12-26-metal-eco
 ====================  ==========  ===========  =========  =====  =========  ========  =====  ===========  ===========================
 
 (i) ideal clock. (c) cell area, banks excluded. (u) design area as the placer reports it, banks and

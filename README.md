@@ -29,7 +29,8 @@ passes. New in this release: the partition's ECO reads the extracted
 parasitics before its constraints, as sign-off does, so its own hold at
 FF is +8.0 ps (+3.0 ps in release 1.2), and the bench's `pairs` run, which
 prints the throughput when blocks are steered two in a row to one cluster.
-The commits since 7901ceb change documents and run records only.
+The commits since 7901ceb add the metal-only ECO flow (targets of its
+own, which a build does not run) and change documents and run records.
 
 Release 1.2 (commit 82b6801, run record `2026-12-26-release-1.2`), release
 1.1 (commit 5b962d8, run record `2026-12-25-release-1.1`) and release 1.0
@@ -128,7 +129,10 @@ stages, traced with the clock-sinks report (`make -C checks
 clock-sinks-SS`), and a slew repair by driver size in the partition's ECO;
 in release 1.3, the partition's ECO timing with the extracted parasitics
 read before its constraints, which brought its own hold at FF from +3.0 to
-+8.0 ps.
++8.0 ps; after release 1.3, a metal-only ECO flow through the spare cells
+for both levels, with a check that no cell was added, removed, resized or
+moved (`flow/check_metal_only.tcl`, which `make -C flow
+check-metal-faults` shows failing on a resized register).
 
 Open:
 
@@ -172,7 +176,15 @@ Open:
   and routes again (up to three tries). It was needed in the builds of
   8ad7de7 and eddffb4, not in releases 1.1 to 1.3. Why an untouched pin loses its
   access point is not established.
-- The metal-only ECO flow that would use the spare cells is not written.
+- The metal-only ECO flow (`make -C flow uop_queue-metal-eco` and
+  `uop_merge-metal-eco`, run record `2026-12-26-metal-eco`) was run on
+  each level with one test patch and its check, but not signed off: no
+  sign-off configuration exists for a metal variant, so no DRC, LVS,
+  equivalence or sign-off timing was run on one. The detailed router also
+  reroutes nets that the patch did not touch, clock root nets among them,
+  which the check lists but does not fail, and it takes 14 minutes on the
+  partition and 53 on the top. The proc that clocks a spare flip-flop was
+  tried only on unrouted copies.
 - The partition's views assume 35 / 30 / 25 ps of clock transition at the
   partition's clock pin (SS / TT / FF), taken from the top as built in
   release 1.0. In releases 1.2 and 1.3, flat timing reads up to 45.7 and
@@ -225,6 +237,11 @@ Other targets, outside CI (hours):
   records which of the die's 10 um windows the DRC deck checked over
   several runs of `signoff run ... --only drc --seed N --out FOLDER`, with
   the markers of each and the windows never drawn.
+- `make -C flow uop_queue-metal-eco METAL_PATCH=FILE` (and `uop_merge-`)
+  applies a patch of connection edits through the spare cells to the
+  routed database as a variant of its own, and `uop_queue-metal-check`
+  holds it to a metal-only change (*Micro-op merge unit: integration
+  notes*, section 8.1).
 - `make -C checks faults` shows each own check failing on its bad input;
   `make model` runs the protocol models; `make -C flow uop_merge-picture`
   draws the picture above; `make -C flow uop_queue-place`,
