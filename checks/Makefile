@@ -46,7 +46,7 @@ SDC_shift    ?= constraints/uop_merge.shift.sdc
 RTL_DIR      ?= rtl
 
 .PHONY: all flat-timing clock-tree cell-share ir-sum latency four-state boundary-table \
-        tap-hold-table partition-wells top-parasitics faults clean clock-sinks
+        tap-hold-table partition-wells top-parasitics faults clean clock-sinks drc-windows
 
 all: flat-timing clock-tree cell-share ir-sum latency four-state boundary-table tap-hold-table \
      partition-wells
@@ -221,6 +221,31 @@ top-parasitics:
 	    openroad -no_splash -no_init -threads $(THREADS) -exit $(CHECKS_DIR)/netlist_from_db.tcl
 
 # ----------------------------------------------------------------------------
+# Flow DRC deck on windows that no drc seed drew
+# ----------------------------------------------------------------------------
+# Stands in for the sign-off drc on the windows that the coverage report of
+# make -C flow drc-coverage lists as never drawn. DRC_SEEDS are the folders
+# of the sampled runs (signoff run --only drc --seed N --out FOLDER); their
+# markers give the stock rules.
+
+PYTHON_EXE   ?= python3
+DRC_LEVEL    ?= uop_queue
+DRC_GDS      ?= build/$(DRC_LEVEL)/results/asap7/$(DRC_LEVEL)/eco/6_final.gds
+DRC_COVERAGE ?= build/$(DRC_LEVEL)_drc_coverage.rst
+DRC_SEEDS    ?= build/signoff/$(DRC_LEVEL)
+DRC_WINDOWS  ?=
+DRC_JOBS     ?= 2
+DRC_OUT      ?= $(OUT)/drc_windows/$(DRC_LEVEL)
+DRC_RST      ?= $(OUT)/drc_windows/$(DRC_LEVEL).rst
+
+drc-windows:
+	mkdir -p $(call root_path,$(DRC_OUT)) $(dir $(call root_path,$(DRC_RST)))
+	$(PYTHON_EXE) $(CHECKS_DIR)/drc_windows.py --gds $(call root_path,$(DRC_GDS)) --top $(DRC_LEVEL) \
+	    --coverage $(call root_path,$(DRC_COVERAGE)) --seed $(foreach seed,$(DRC_SEEDS),$(call root_path,$(seed))) \
+	    --out $(call root_path,$(DRC_OUT)) --rst $(call root_path,$(DRC_RST)) --jobs $(DRC_JOBS) \
+	    $(if $(DRC_WINDOWS),--window $(DRC_WINDOWS)) 2>&1 | tee $(call root_path,$(DRC_OUT))/drc_windows.log
+
+# ----------------------------------------------------------------------------
 # Bad inputs: each check must fail on its own
 # ----------------------------------------------------------------------------
 
@@ -235,7 +260,8 @@ expect_fail = if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/Makefile $(1); th
               fi
 
 FAULTS := fault-missing-input fault-flat-timing fault-views fault-view-checks fault-view-arrivals fault-clock-tree fault-cell-share fault-ir-sum \
-          fault-latency fault-four-state fault-boundary-table fault-tap-hold-table fault-partition-wells
+          fault-latency fault-four-state fault-boundary-table fault-tap-hold-table fault-partition-wells \
+          fault-drc-windows
 
 .PHONY: $(FAULTS)
 
@@ -355,7 +381,23 @@ fault-partition-wells:
 	    $(call root_path,$(TOP_SIGNOFF))/report.json $(FAULT)/wells_top/report.json
 	$(call expect_fail,partition-wells TOP_SIGNOFF=$(FAULT)/wells_top OUT=$(FAULT)/out)
 
+# Coverage of seed 0 alone, for a build without other drc seeds
+$(ROOT_DIR)/build/%_drc_coverage.rst:
+	$(MAKE) --no-print-directory -C $(ROOT_DIR)/flow drc-coverage COVERAGE_LEVEL=$* COVERAGE_RST=$@
+
+# A 10 nm M3 bar in the never-drawn window with the most signal wire. The
+# check runs on that window alone.
+fault-drc-windows: $(call root_path,$(DRC_COVERAGE))
+	mkdir -p $(FAULT)
+	$(PYTHON_EXE) $(CASES)/narrow_m3.py $(call root_path,$(DRC_GDS)) $(DRC_LEVEL) $(call root_path,$(DRC_COVERAGE)) \
+	    $(FAULT)/narrow_m3.gds > $(FAULT)/narrow_m3.window
+	grep -qx "[0-9]*,[0-9]*" $(FAULT)/narrow_m3.window
+	$(call expect_fail,drc-windows DRC_GDS=$(FAULT)/narrow_m3.gds DRC_WINDOWS=$$(cat $(FAULT)/narrow_m3.window) \
+	    DRC_OUT=$(FAULT)/out/drc_windows DRC_RST=$(FAULT)/out/drc_windows.rst)
+	grep "^FAULT drc_windows: window $$(cat $(FAULT)/narrow_m3.window) M3.W.1 " $(FAULT)/out/drc_windows/drc_windows.log || \
+	    { echo "FAIL $@: the check did not fail on the narrow M3 bar"; exit 1; }
+
 clean:
 	rm -rf $(OUT)/liberty $(OUT)/flat_timing $(OUT)/clock_tree $(OUT)/cell_share $(OUT)/ir_sum $(OUT)/latency \
 	       $(OUT)/four_state $(OUT)/boundary_table $(OUT)/tap_hold_table $(OUT)/partition_wells \
-	       $(OUT)/top_parasitics $(FAULT)
+	       $(OUT)/top_parasitics $(OUT)/drc_windows $(FAULT)

@@ -859,3 +859,12 @@ all paths between partitions at FF. The SDC sets no limit on clock slew, so
 no own check of it is run. Sign-off's lvs run at the top counts the partition
 copies' own rows as untapped wells, and a check of the project stands in for
 that item (its conditions are in ``checks/partition_wells.py``).
+
+Sign-off's drc item runs the deck on a sample of 10 um windows, and other
+seeds draw others. Three logic windows of the partition (6,3, 5,3 and 9,2)
+were drawn by none of 45 seeds over three builds. For every window that the
+seeds of a build never drew and that holds signal wire of the level,
+``checks/drc_windows.py`` (``make -C checks drc-windows``) runs the flow's
+KLayout deck on a clip cut as sign-off cuts its windows, and fails on any
+marker inside the window in a rule in which no passing seed has a marker.
+``signoff/pending`` lists the item with its reason.

@@ -29,8 +29,9 @@ passes. New in this release: the partition's ECO reads the extracted
 parasitics before its constraints, as sign-off does, so its own hold at
 FF is +8.0 ps (+3.0 ps in release 1.2), and the bench's `pairs` run, which
 prints the throughput when blocks are steered two in a row to one cluster.
-The commits since 7901ceb add the metal-only ECO flow (targets of its
-own, which a build does not run) and change documents and run records.
+The commits since 7901ceb add the metal-only ECO flow and the DRC check
+of never-drawn windows (targets of their own, which a build does not
+run), a fault case for that check, and documents and run records.
 
 Release 1.2 (commit 82b6801, run record `2026-12-26-release-1.2`), release
 1.1 (commit 5b962d8, run record `2026-12-25-release-1.1`) and release 1.0
@@ -132,7 +133,9 @@ read before its constraints, which brought its own hold at FF from +3.0 to
 +8.0 ps; after release 1.3, a metal-only ECO flow through the spare cells
 for both levels, with a check that no cell was added, removed, resized or
 moved (`flow/check_metal_only.tcl`, which `make -C flow
-check-metal-faults` shows failing on a resized register).
+check-metal-faults` shows failing on a resized register), and the flow
+deck's run on the DRC windows that no seed drew (`make -C checks
+drc-windows`, which `fault-drc-windows` shows failing on a 10 nm M3 bar).
 
 Open:
 
@@ -150,13 +153,19 @@ Open:
   rule in any run (`runs/2026-12-26-release-1.3-drc-uop_queue.rst`). The
   top of release 1.3 was checked at seed 0 by its sign-off, and further
   seeds are running; the last full record of the top is release 1.2's 11
-  draws (633 of 920 windows, 92.9% of wire, no judged marker). Windows that
-  no draw reached have no DRC result: 14 of the partition (5,480 um of
-  wire) in release 1.3, and 25 of the top with its wire in release 1.2.
-  Three logic windows of the partition below the bank row (6,3, 5,3 and
-  9,2, 3,302 um) were never drawn in the 45 draws of releases 1.1 to 1.3,
-  whose partition has the same floorplan, so the deck's sampling does not
-  reach them.
+  draws (633 of 920 windows, 92.9% of wire, no judged marker). Three logic
+  windows of the partition below the bank row (6,3, 5,3 and 9,2, 3,302 um
+  of wire) were never drawn in the 45 draws of releases 1.1 to 1.3, whose
+  partition has the same floorplan, so the deck's draw does not serve them.
+  `signoff/pending` lists this as a `tool:` item, and
+  `checks/drc_windows.py` (`make -C checks drc-windows`) stands in: it runs
+  the flow's deck on every never-drawn window with signal wire and fails on
+  a marker in a rule that no passing seed has. On the partition of release
+  1.3 it checked the 14 never-drawn windows and found 2,567 markers, all in
+  8 rules that the passing seeds also show, and no judged marker
+  (`runs/2026-12-26-release-1.3-drc-windows-uop_queue.rst`). It is a stand-in
+  and not sign-off: it rests on the flow's copy of the deck and on the
+  rules that the seeds happen to show.
 - The partition's mutant draw leaves one survivor (29 of 30): the tag
   store's close enable of entry 52 stuck at 1. No test was added, since no
   stimulus that the interface allows shows it at a pin (*Micro-op merge
@@ -242,6 +251,9 @@ Other targets, outside CI (hours):
   routed database as a variant of its own, and `uop_queue-metal-check`
   holds it to a metal-only change (*Micro-op merge unit: integration
   notes*, section 8.1).
+- `make -C checks drc-windows DRC_LEVEL=... DRC_COVERAGE=... DRC_SEEDS="..."`
+  runs the flow's DRC deck on the windows that a coverage report lists as
+  never drawn, with the stock rules taken from the seeds' runs.
 - `make -C checks faults` shows each own check failing on its bad input;
   `make model` runs the protocol models; `make -C flow uop_merge-picture`
   draws the picture above; `make -C flow uop_queue-place`,
