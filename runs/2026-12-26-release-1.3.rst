@@ -133,7 +133,23 @@ Flat hold at FF is +8.0 ps (+7.6 ps in release 1.2), and the partition's
 own sign-off reads the same +8.0 ps. The worst agreement between flat
 timing and the views is -8.1 ps (block push, hold at SS; -9.5 ps in
 release 1.2). The skew across both levels at SS rose from 55.8 to 59.4
-ps, within the 70 ps that release 1.1 aimed to keep; it was not traced.
+ps, within the 70 ps that release 1.1 aimed to keep. The clock-sinks
+report on this build's sign-off files (``make -C checks clock-sinks-SS``,
+run at commit 286dfc8, after the release; it judges nothing) gives::
+
+      arrival at the sinks                377.2 to 436.6 ps
+      arrival at the last stages' inputs  335.0 to 391.7 ps, 1737 stages
+      latest last stages (latest sink, cell, input arrival, sinks):
+         436.6 ps  BUFx12f_ASAP7_75t_L  in  387.9 ps    1  g_part[4].u_queue/bank_clock_buffer_52872
+      earliest last stages (earliest sink, cell, input arrival, sinks):
+         377.2 ps  BUFx8_ASAP7_75t_L    in  335.0 ps    6  clkbuf_leaf_26_clock_local_centre_out_regs
+         381.4 ps  BUFx8_ASAP7_75t_L    in  337.5 ps   11  clkbuf_leaf_19_clock_local_centre_out_regs
+
+The latest sink is still a bank's clock pin in partition 4, 5 ps earlier
+than in release 1.2 (441.6 ps). The earliest are now leaves of the top's
+centre group of the spine, 8.5 ps earlier than release 1.2's earliest sink
+(385.7 ps), so the rise comes from the top's own local tree, which its
+flow builds again in every build. No change was made for it.
 The flat clock transition at the partitions' first clock buffer at SS is
 45.1 ps at most (partition 4), against the 35 ps that the partition's
 views assume. The per-copy tap arrivals and inter-partition hold are in
@@ -170,7 +186,9 @@ signoff/LEVEL.toml -j 3 --only drc --seed N --out FOLDER`` beside the
 sign-off run (seed 0), and ``flow/drc_coverage.py`` (the script of ``make
 -C flow drc-coverage``, called with the same arguments) found the window of
 each ``window<K>.gds`` and wrote the reports below. A partition seed took 6
-to 7 minutes, a top seed about 41 minutes.
+to 7 minutes, a top seed 37 to 44 minutes, three to five of them side by
+side. The top's seeds 5 to 8 and 10 were started after seeds 1 to 4 and 9,
+as cores came free; none was stopped.
 
 =========================  ============  =======================  ==================  ===================================
 build, level               seeds         windows drawn            signal wire in      report
@@ -179,6 +197,7 @@ build, level               seeds         windows drawn            signal wire in
 release 1.2, partition     0-10          62 of 77 (80.5%)         95.3%               2026-12-26-release-1.2-drc-uop_queue
 release 1.2, top           0-4, 7-12     633 of 920 (68.8%)       92.9%               2026-12-26-release-1.2-drc-uop_merge
 release 1.3, partition     0-16          63 of 77 (81.8%)         95.7%               2026-12-26-release-1.3-drc-uop_queue
+release 1.3, top           0-10          629 of 920 (68.4%)       93.9%               2026-12-26-release-1.3-drc-uop_merge
 =========================  ============  =======================  ==================  ===================================
 
 No run found a marker of a judged rule; each run's markers all lie in the
@@ -189,4 +208,30 @@ among them the same three logic windows below the bank row as in releases
 1.1 and 1.2 (6,3, 5,3 and 9,2, with 3,302 um). Over the 45 draws of the
 three builds, whose partition has the same floorplan, the deck never drew
 them, although they are among the windows with the most signal wire, so
-the sampled runs give those windows no DRC result.
+the sampled runs give those windows no DRC result. In the top, 291 windows
+were never drawn, 23 of them with wire of the top (29,174 um, 6.1% of
+it), all in the spine or at its edge but one (25,0, 63 um, over partition
+6 at the die's edge). The spine windows 6,8 and 41,8 were never drawn in
+releases 1.1 and 1.2 either.
+
+The project's stand-in (``checks/drc_windows.py``, ``make -C checks
+drc-windows``, commit 286dfc8, after the release) then ran the flow's
+KLayout deck on each never-drawn window with signal wire, on a clip cut
+as sign-off cuts its windows, and judged the markers inside the window
+against the rules in which the passing seeds have markers:
+
+=========  =======  =======  ==============  ======  ====================================================
+level      windows  markers  rules           judged  report
+=========  =======  =======  ==============  ======  ====================================================
+partition  14       2,567    8, all stock    0       2026-12-26-release-1.3-drc-windows-uop_queue
+top        23       30,767   15, all stock   0       2026-12-26-release-1.3-drc-windows-uop_merge
+=========  =======  =======  ==============  ======  ====================================================
+
+The top's 268 never-drawn windows without wire of the top lie over
+partitions, whose own windows are the partition's, or hold only cells,
+fill and the power grid; they were not run. The stand-in's fault case
+(``make -C checks fault-drc-windows``) made it fail on a 10 nm M3 bar in a
+never-drawn window of this build's partition (``FAULT drc_windows: window
+4,5 M3.W.1``, with seed 0's coverage). The stand-in is not sign-off: it
+uses the flow's copy of the deck, and its stock rules are only those that
+the seeds of this build happen to show.

@@ -85,9 +85,9 @@ path, per copy, are in `runs/2026-12-26-release-1.3-tap-hold.rst`, written
 by `make -C checks tap-hold-table`. The hand-off views' manifest of that
 build is `runs/2026-12-26-release-1.3-manifest.rst`, written by `make
 views`. The DRC deck's windows over several draws are recorded in
-`runs/2026-12-26-release-1.3-drc-uop_queue.rst` for the partition and, for
-the top, in `runs/2026-12-26-release-1.2-drc-uop_merge.rst` of release
-1.2, both written by `make -C flow drc-coverage`.
+`runs/2026-12-26-release-1.3-drc-uop_merge.rst` and
+`runs/2026-12-26-release-1.3-drc-uop_queue.rst`, written by
+`make -C flow drc-coverage`.
 
 ## Closed and open
 
@@ -148,24 +148,25 @@ Open:
   `2026-12-26-pairs-throughput`); the target is not met for such steering,
   and it cannot be without another partition architecture.
 - The DRC deck checks a sample of 10 um windows in each run. Over the
-  17 draws of release 1.3 at the partition (seeds 0 to 16) it checked 63
-  of its 77 windows (95.7% of its signal wire), with no marker of a judged
-  rule in any run (`runs/2026-12-26-release-1.3-drc-uop_queue.rst`). The
-  top of release 1.3 was checked at seed 0 by its sign-off, and further
-  seeds are running; the last full record of the top is release 1.2's 11
-  draws (633 of 920 windows, 92.9% of wire, no judged marker). Three logic
-  windows of the partition below the bank row (6,3, 5,3 and 9,2, 3,302 um
-  of wire) were never drawn in the 45 draws of releases 1.1 to 1.3, whose
-  partition has the same floorplan, so the deck's draw does not serve them.
-  `signoff/pending` lists this as a `tool:` item, and
-  `checks/drc_windows.py` (`make -C checks drc-windows`) stands in: it runs
-  the flow's deck on every never-drawn window with signal wire and fails on
-  a marker in a rule that no passing seed has. On the partition of release
-  1.3 it checked the 14 never-drawn windows and found 2,567 markers, all in
-  8 rules that the passing seeds also show, and no judged marker
-  (`runs/2026-12-26-release-1.3-drc-windows-uop_queue.rst`). It is a stand-in
-  and not sign-off: it rests on the flow's copy of the deck and on the
-  rules that the seeds happen to show.
+  draws of release 1.3 it checked 63 of the partition's 77 windows (17
+  seeds, 95.7% of its signal wire) and 629 of the top's 920 (11 seeds,
+  93.9%), with no marker of a judged rule in any run
+  (`runs/2026-12-26-release-1.3-drc-uop_queue.rst` and `-uop_merge.rst`).
+  Three logic windows of the partition below the bank row (6,3, 5,3 and
+  9,2, 3,302 um of wire) were never drawn in the 45 draws of releases 1.1
+  to 1.3, whose partition has the same floorplan, so the deck's draw does
+  not serve them. `signoff/pending` lists this as a `tool:` item for both
+  levels, and `checks/drc_windows.py` (`make -C checks drc-windows`)
+  stands in: it runs the flow's deck on every never-drawn window with
+  signal wire and fails on a marker in a rule that no passing seed has. On
+  release 1.3 it checked the partition's 14 never-drawn windows (2,567
+  markers, all in 8 rules that the passing seeds also show) and the top's
+  23 with the top's wire (30,767 markers in 15 such rules), with no judged
+  marker (`runs/2026-12-26-release-1.3-drc-windows-uop_queue.rst` and
+  `-uop_merge.rst`). It is a stand-in and not sign-off: it rests on the
+  flow's copy of the deck and on the rules that the seeds happen to show,
+  and the top's 268 never-drawn windows without its own wire were not
+  run.
 - The partition's mutant draw leaves one survivor (29 of 30): the tag
   store's close enable of entry 52 stuck at 1. No test was added, since no
   stimulus that the interface allows shows it at a pin (*Micro-op merge
